@@ -1,0 +1,406 @@
+==========================
+Wellington-KVC interface
+==========================
+
+``kvc_slice`` stores one attention head's keys and values for 128 token slots. A vector of
+128 BF16 channels is written as two 1024-bit beats and read back as two 1024-bit beats, with
+most channels rounded to INT4 and the eight largest channels of the head kept exactly. This
+document gives everything that can be seen at the ports and through the TAP. A testbench can
+be written from it alone.
+
+Ports
+=====
+
+All signals are active high unless the name ends in ``_n``. Everything except the TAP pins
+is synchronous to the rising edge of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, asynchronous assertion, synchronized inside
+   * - ``tck``
+     - in
+     - 1
+     - TAP clock, 50 MHz, asynchronous to ``clk``
+   * - ``trst_n``
+     - in
+     - 1
+     - TAP reset, asynchronous
+   * - ``wr_valid``, ``wr_ready``
+     - in, out
+     - 1, 1
+     - write port handshake
+   * - ``wr_data``
+     - in
+     - 1024
+     - 64 BF16 channels of one beat, or a configuration packet
+   * - ``wr_slot``
+     - in
+     - 7
+     - token slot
+   * - ``wr_kind``
+     - in
+     - 1
+     - 0 for a key, 1 for a value
+   * - ``wr_beat``
+     - in
+     - 1
+     - 0 for channels 0 to 63, 1 for channels 64 to 127
+   * - ``wr_cfg``
+     - in
+     - 1
+     - the beat is a configuration packet
+   * - ``rd_req_valid``, ``rd_req_ready``
+     - in, out
+     - 1, 1
+     - read request handshake
+   * - ``rd_req_slot``, ``rd_req_kind``
+     - in
+     - 7, 1
+     - the vector to read
+   * - ``rd_valid``, ``rd_ready``
+     - out, in
+     - 1, 1
+     - read response handshake
+   * - ``rd_data``
+     - out
+     - 1024
+     - 64 BF16 channels
+   * - ``rd_beat``
+     - out
+     - 1
+     - 0 for channels 0 to 63, 1 for channels 64 to 127
+   * - ``pt_in_valid``, ``pt_in_data``
+     - in
+     - 1, 256
+     - pass-through bus, west edge
+   * - ``pt_out_valid``, ``pt_out_data``
+     - out
+     - 1, 256
+     - pass-through bus, east edge
+   * - ``tms``, ``tdi``
+     - in
+     - 1, 1
+     - TAP inputs, sampled on the rising edge of ``tck``
+   * - ``tdo``, ``tdo_en``
+     - out
+     - 1, 1
+     - TAP output and its enable, changing on the falling edge of ``tck``
+   * - ``test_mode``
+     - in
+     - 1
+     - held low in functional use and during BIST
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, held low in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - scan chains (``scan_out`` reads 0 in the RTL)
+
+Channel ``c`` of a beat occupies ``data[16*l+15 : 16*l]`` with ``l = c mod 64``. A BF16 value has
+the sign in bit 15, the biased exponent ``E`` in bits 14 to 7 and the mantissa ``m`` in bits
+6 to 0.
+
+Handshakes
+==========
+
+A transfer happens in a cycle in which valid and ready are both high at the rising edge of
+``clk``. ``wr_ready`` and ``rd_req_ready`` come straight from flops and never depend on valid
+in the same cycle. The slice never withdraws ``rd_valid`` or changes ``rd_data`` or ``rd_beat``
+while ``rd_valid`` is high and ``rd_ready`` is low. The sender must likewise hold a write beat
+or a read request stable until it is taken.
+
+Write port
+==========
+
+A vector is sent as beat 0 (``wr_beat`` = 0, channels 0 to 63) followed by beat 1
+(``wr_beat`` = 1, channels 64 to 127), with the same ``wr_slot`` and ``wr_kind`` and no other
+write transfer between them. Idle cycles between the two beats are allowed. The row that a
+vector occupies is ``{wr_kind, wr_slot}``.
+
+``wr_ready`` is high at all times except during a core reset and while BIST holds the ports,
+so the port takes one beat per cycle, or one vector every two cycles.
+
+Configuration packets
+---------------------
+
+A write transfer with ``wr_cfg`` = 1 is a configuration packet of one beat. ``wr_kind``
+selects the kind whose registers it writes, and ``wr_slot`` and ``wr_beat`` are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits of ``wr_data``
+     - reset value
+     - meaning
+   * - decay
+     - 14:0
+     - 16
+     - subtracted from each statistic of the kind at every update
+   * - outlier count
+     - 19:16
+     - 8
+     - how many of the eight selected channels are outliers; 9 to 15 read as 8
+   * - reserved
+     - 1023:20
+     - 
+     - ignored, write 0
+
+A packet takes effect for every data beat that follows it on the port. A packet may only come
+between vectors.
+
+Protocol errors
+---------------
+
+Each error sets a sticky flag, which can be read through the TAP (USER_BIST bits 21 to 19)
+and is cleared only by a core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - flag
+     - outcome
+   * - beat 1 with no beat 0 pending
+     - lone beat 1
+     - the beat is dropped: no statistics update, no selection step, no write
+   * - beat 1 whose slot or kind differs from the pending beat 0
+     - lone beat 1 and orphan beat 0
+     - the beat is dropped and the pending beat 0 is abandoned
+   * - beat 0 while a beat 0 is pending
+     - orphan beat 0
+     - the pending beat 0 is abandoned; the new beat 0 is taken as usual
+   * - configuration packet while a beat 0 is pending
+     - configuration between beats
+     - the pending beat 0 is abandoned; the packet is applied
+
+An abandoned beat 0 has updated its statistics and stepped the selection (below), but its row
+is never written, so the row keeps its old vector. A beat 0 pending when BIST starts is not
+abandoned: its beat 1 is taken after BIST.
+
+Statistics and outlier selection
+--------------------------------
+
+Every data beat that is taken (each beat 0, and each beat 1 that matches its beat 0) updates
+the statistic of its 64 channels for its kind:
+
+``stat = max(mag(x), max(stat - decay, 0))``
+
+where ``mag(x)`` is bits 14 to 0 of the BF16 value, read as an unsigned number, with two
+exceptions: a zero or subnormal value (``E`` = 0) counts as 0, and an Inf or NaN (``E`` = 255)
+counts as ``0x7F7F``, the largest finite magnitude. Statistics reset to 0.
+
+The top-8 selection of a kind starts after every 64th completed vector of that kind (a vector
+completes when its beat 1 is taken). From the next data beat of that kind on, each data beat
+taken is one step of the scan. Step ``s`` (0 to 63) offers channels ``2s`` and ``2s+1`` to a
+ranked list of eight, with their statistics as they stood before that beat's own update. The
+list starts empty at step 0. A channel enters the list only if its statistic is strictly
+greater than the eighth entry's, or the list is not yet full, so ties keep the lower channel,
+and ``2s`` is offered before ``2s+1``. After step 63 the list becomes the kind's mask.
+
+A vector takes its mask at its beat 0 and uses it for both beats. A new mask is used from the
+first beat 0 of the kind taken after step 63. With no protocol errors the scan covers vectors
+``64n+64`` to ``64n+95`` and the new mask first applies to vector ``64n+96`` of the kind.
+
+Entry ``j`` (0 to 7) of the mask is the channel of rank ``j``. It is valid when a selection has
+completed since reset and ``j`` is less than the outlier count in force at the vector's beat
+0. Until the first selection, and while the count is 0, no channel is an outlier.
+
+Quantization
+------------
+
+Each group of 32 channels (``g`` = 0 to 3, channels ``32g`` to ``32g+31``) gets one scale, a
+biased exponent. For each channel that is not a valid outlier of the vector, let ``E'`` be its
+exponent with zero and subnormal inputs taken as 0 and Inf or NaN taken as 254 with ``m`` =
+``0x7F`` (keeping the sign). Then
+
+``scale = max(max(E') - 2, 1)``
+
+over the group's non-outlier channels (0 when there are none). The channel's code is
+``q = sign * min(round(1.m * 2^(E' - scale)), 7)`` for ``E'`` > 0, and 0 for ``E'`` = 0, where
+round is to nearest with ties to even. ``q`` is stored as a 4-bit two's complement code from
+-7 to 7. A valid outlier channel stores code 0 and its exact BF16 value in the side store.
+
+Read port
+=========
+
+A request names a row by ``rd_req_slot`` and ``rd_req_kind``. The slice answers each request
+with beat 0 and then beat 1 on ``rd_valid``, in request order. Each beat carries 64 channels:
+
+* a valid outlier channel of the stored vector returns its exact stored BF16 value;
+* any other channel returns ``q * 2^(scale - 127)`` as BF16: +0 for ``q`` = 0, otherwise the
+  exact product, which is always normal (the biased exponent lies between 1 and 254).
+
+A row that was never written since BIST or power-up returns unknown data. With ``rd_ready``
+held high the port accepts one request every two cycles and returns one beat every cycle.
+``rd_req_ready`` drops when the slice's row buffer has no room for another request, and
+during a core reset and BIST.
+
+Read after write
+----------------
+
+A vector is written whole or not at all, and a read returns either the old or the new
+vector of a row, never a mix. A read request accepted 5 or more cycles after the cycle in
+which a vector's beat 1 was accepted returns that vector (or a later one). The limit in the
+specification is 12 cycles.
+
+Ordering on one resource
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - a read of a row within 5 cycles of its beat 1
+     - the old or the new vector, whole
+   * - two vectors to the same row
+     - the later one in port order stays
+   * - a configuration packet against vectors in flight
+     - vectors taken before the packet use the old values, those after it the new ones
+   * - BIST start against traffic
+     - both readies drop; taken vectors are written and taken read requests complete their
+       macro reads before BIST starts; their responses are delivered; every stored row is
+       undefined after BIST
+   * - a TAP access against a core reset
+     - the TAP shift completes normally; a capture during or after the reset returns "not
+       run" once the reset has reached the TAP (within 3 ``tck`` cycles)
+   * - a core reset against an unfinished vector
+     - a vector whose first macro write happened completes its second write in the next
+       cycle; a vector not yet written is dropped and its row keeps its old contents
+
+Pass-through bus
+================
+
+``pt_out_valid`` and ``pt_out_data`` in cycle ``t+2`` equal ``pt_in_valid`` and ``pt_in_data``
+in cycle ``t``, exactly. The bus has no reset and no flow control, and neither reset of the
+slice disturbs it.
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it does alone
+   * - ``rst_n`` low
+     - 4 ``clk`` cycles, with ``clk`` running
+     - clears both pipelines, statistics, masks, configuration and error flags, drops taken
+       requests and undelivered responses, ends a BIST run (the result then reads "not run");
+       stored rows are kept, as are the TAP and the pass-through bus
+   * - ``trst_n`` low
+     - 1 ``tck`` cycle
+     - puts the TAP in Test-Logic-Reset with IDCODE selected; a BIST run continues and its
+       result can be read afterwards
+
+``wr_ready`` and ``rd_req_ready`` fall one cycle before the core logic is reset and rise one
+cycle after it leaves reset, so no transfer is taken while the logic behind the port is in
+reset. The first write beat or read request can be taken in the first cycle in which the ready
+is high. Both resets may be asserted together and in any order. A BIST start that has reached
+the core before a reset of either side runs once or not at all: it is never lost after the
+TAP reads "running" and never repeated.
+
+Test access port
+================
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. The IR captures ``0101``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - data register
+   * - IDCODE
+     - 0001
+     - 32 bits, ``0x14B56001``; selected after reset
+   * - USER_BIST
+     - 1000
+     - 24 bits, below
+   * - BYPASS
+     - 1111 and every other code
+     - 1 bit, captures 0
+
+Data and instructions shift in at ``tdi``, least significant bit first, and out at ``tdo``.
+``tdo_en`` is high in Shift-IR and Shift-DR.
+
+USER_BIST register
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - on Capture-DR
+     - on Update-DR
+   * - 1:0
+     - result: 0 not run, 1 running, 2 pass, 3 fail
+     - bit 0 = 1 starts BIST if it is idle
+   * - 5:2
+     - failing macro: 0 to 7 dense banks D0 to D7, 8 scale, 9 outlier values, 10 outlier index
+     - ignored
+   * - 13:6
+     - first failing address
+     - ignored
+   * - 15:14
+     - background of the first failure
+     - ignored
+   * - 18:16
+     - March element of the first failure (0 to 6)
+     - ignored
+   * - 19
+     - lone beat 1 seen
+     - ignored
+   * - 20
+     - orphan beat 0 seen
+     - ignored
+   * - 21
+     - configuration between beats seen
+     - ignored
+   * - 23:22
+     - 0
+     - ignored
+
+The failure fields are valid when the result is 3 and read 0 otherwise. A scan that shifts in
+0 at bit 0 only reads the status, so a result can be read any number of times.
+
+Memory BIST
+===========
+
+BIST runs March C, ``{any(w0); up(r0,w1); up(r1,w0); any(r0); down(r0,w1); down(r1,w0);
+any(r0)}``, with elements numbered 0 to 6, on all eleven macros at once, once for each of four
+data backgrounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - background
+     - word written by w0 at address a
+   * - 0, solid
+     - all zeros
+   * - 1, alternating bits
+     - bit i = i mod 2 (``0xAAAA...``)
+   * - 2, alternating pairs
+     - bit i = (i / 2) mod 2 (``0xCCCC...``)
+   * - 3, checkerboard
+     - bit i = (i + a) mod 2
+
+w1 writes the inverse. The run takes 4 x 11 x 256 = 11,264 macro cycles. Both readies stay low
+from the start of BIST to its end, at most 11,999 cycles. The first failure recorded is the
+earliest failing read; among macros failing on the same read, the lowest number.
