@@ -1,0 +1,130 @@
+=============
+Design review
+=============
+
+The plan was reviewed twice against the requirements before design work, by reviewers who had
+no part in it. They worked concrete cases through the plan by reading only. Every finding below
+was accepted, the plan and the specification were changed, and each serious one is tied to the
+bench run or flow step that shows it. Run names are the bench's ``+test=`` values.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 30 18
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Read credits came only from a two-entry skid buffer while the credit loop is 7 to 8
+       cycles, so about 140 vectors per 1,000 cycles were read against 500.
+     - blocks a requirement
+     - A four-row buffer after the capture registers and a credit pool that covers the loop.
+     - ``workload`` (read figure at least 495), ``random`` (back-pressure)
+   * - Every USER_BIST scan ends in Update-DR, so reading a pass result started a second run
+       and wiped every stored row.
+     - breaks function
+     - BIST starts only when the shifted-in start bit is 1 and BIST is idle.
+     - ``bist`` (two status reads after a pass, rows written afterwards read back), ``tap``
+   * - Sticky protocol-error flags were captured by TCK straight from core flops.
+     - breaks function
+     - Each flag crosses through its own two-flop synchronizer; the flags only rise.
+     - sign-off crossings, ``protocol``
+   * - The kit's SRAM models OR each write into the old word, so March C fails at address 0
+       and rewritten slots read a mix.
+     - blocks a requirement
+     - Own models of the three macros (overwrite, unknown data without ``ce_in``, a fault
+       placed by a bench package), named as the macro models in the sign-off configuration.
+     - every run; ``bist`` and ``bist_fault`` on RTL and netlists
+   * - The low half was written before beat 1 arrived and S, V, I after the high half, so an
+       early read returned new codes with old scales.
+     - blocks a requirement
+     - Beat 0's packed half is held; the low half, S, V and I are written in one phase-0
+       cycle and the high half in the next cycle.
+     - ``raw``, ``protocol`` (row after an orphan beat 0), ``core_reset``
+   * - A group whose largest exponent is 0 or 1 gave a scale of 254 or 255, and -8 at scale
+       252 dequantized to -Inf.
+     - breaks function
+     - Subnormals flushed, the scale clamped to at least 1, codes saturated to -7 to 7.
+     - ``special``, ``golden``
+   * - The ready flops cleared on the same edge as the datapath, so a beat offered in the
+       first reset cycle was lost; the pass-through flops dropped the neighbour's words.
+     - blocks a requirement
+     - Ready flops cleared one cycle before the datapath and released one cycle after it;
+       no reset on the pass-through flops.
+     - ``core_reset``
+   * - BIST waited for both pipelines to drain, so read back-pressure could push it past
+       12,000 cycles.
+     - blocks a requirement
+     - Both readies drop on a BIST request, and BIST waits only for macro accesses already
+       taken.
+     - ``bist`` (start during traffic with ``rd_ready`` low)
+   * - The south and north bands had to hold 40,500 of 44,100 cells, about 98% full.
+     - blocks a requirement
+     - The free flanks of both macro rows hold logic; the channel between the rows is at
+       least 20 um tall.
+     - first placement (utilization and congestion), floorplan check in CI
+   * - At about 2.7 W/mm2 a 50 um bump mesh read 5.6% of drop with point sources.
+     - blocks a requirement
+     - The grid is sized from the current per bump, straps tightened over the macros, bumps
+       modelled as pad footprints, and a drop run on the floorplan.
+     - drop run on the floorplan, sign-off ``ir``
+   * - The 10 ns TAP budgets can't hold where TCK runs at 10 ns in scan shift, and TDO had no
+       time against a rising-edge reference.
+     - blocks a requirement
+     - The TAP budgets apply in ``func``, ``capture`` and ``bist``; ``shift`` gives every port
+       3 ns; TDO is timed against the falling edge.
+     - sign-off timing in every mode, ``signoff run --early`` in CI
+   * - Sizing the outline from the first synthesis left out the scan swap, taps and hold
+       buffers, so the placed design came to 57 to 59%.
+     - blocks a requirement
+     - The outline is sized from the scan-swapped area with taps and an allowance for the
+       tree and hold repair, and corrected once after the first full pass.
+     - floorplan check in CI, sign-off placement figures
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 30 18
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The outlier value macro (84 um tall) was turned on its side to fit a 42 um row, which
+       a FinFET process does not allow.
+     - blocks a requirement
+     - Macros take only R0, R180, MX and MY. V stands upright at one end of the rows, across
+       the channel, and the bus routes over it on M6.
+     - floorplan check in CI (orientation)
+   * - A core reset between the two macro writes of a vector left a mixed row.
+     - breaks function
+     - The high-half write's enable, address and data flops have no reset, so a vector whose
+       first write happened always completes.
+     - ``core_reset``
+   * - After a lone beat 0 the selection's last step could fall on a beat 0, so the mask
+       changed between the two beats of one vector.
+     - breaks function
+     - A vector takes its mask at beat 0 for both beats; a new mask applies from the first
+       beat 0 after the last step.
+     - ``golden`` (protocol errors shift the step count), ``protocol``
+   * - BIST could take the macros before a read request accepted in the same cycle had issued
+       its macro reads.
+     - breaks function
+     - BIST waits until every accepted read request has completed both macro reads.
+     - ``bist`` (start with requests in flight)
+   * - BIST never started if the writer stopped between its two beats.
+     - blocks a requirement
+     - Both readies drop at once on a BIST request; the pending beat 0 is kept and its beat 1
+       is taken after BIST.
+     - ``bist`` (start between beats)
+   * - A core reset cleared the BIST result while the TAP's synchronized done flag still
+       showed it as valid.
+     - breaks function
+     - The result registers have no reset and are loaded only at the end of a run while
+       done is low; a reset clears only done, which the TAP then reports as "not run".
+     - ``core_reset`` (capture across a reset after a failing run)

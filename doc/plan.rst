@@ -1,0 +1,266 @@
+=====================
+Wellington-KVC plan
+=====================
+
+Wellington-KVC is one slice of the key-value cache of an LLM inference accelerator. The
+accelerator carries 32 slices, one beside each attention core. A slice stores one attention
+head's keys and values for 128 token slots each. The eight channels with the largest recent
+magnitude (the outliers) are kept as exact BF16 values in a sparse side store, and the other
+120 channels are rounded to INT4 with a power-of-two scale for every 32 channels. Reads return
+dequantized BF16 vectors with the outliers merged back. The slice also carries the
+neighbouring collective engine's 256-bit pass-through bus, and its own production test: full
+scan, memory BIST and an IEEE 1149.1 TAP.
+
+The block is one flat level, ``kvc_slice``, in ASAP7 at 1.0 GHz. The behaviour at its ports
+is specified in the interface document; this plan gives the structure, the clocking, the
+floorplan and the sizes and margins behind them.
+
+Storage
+=======
+
+Every macro has 256 words. A word address is one vector, ``{kind, slot}``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - one word holds
+   * - dense banks D0 to D7
+     - fakeram_256x64
+     - 8
+     - 16 channels as INT4 (bank b holds channels 16b to 16b+15)
+   * - scale store S
+     - fakeram7_256x32
+     - 1
+     - four 8-bit biased exponents, one per group of 32 channels
+   * - outlier values V
+     - fakeram_256x128
+     - 1
+     - eight BF16 values
+   * - outlier index I
+     - fakeram_256x64
+     - 1
+     - eight 7-bit channel indices and eight valid bits
+
+The macros are single-ported, so the two ports share them by a fixed phase. A phase bit
+toggles every cycle from reset. In phase 0 the writer owns the low half (D0 to D3) and the
+side macros (S, V, I) and the reader owns the high half. In phase 1 it is the other way round.
+No macro ever sees two requests in one cycle, and neither port waits for the other.
+
+A vector is written whole. Beat 0's packed half is held until beat 1 is packed, then the low
+half, S, V and I are written in one phase-0 cycle and the high half in the next cycle. The
+high-half write register has no reset, so a core reset between the two writes can't leave a
+mixed row. A reader takes the low half and the side macros in phase 1 and the high half in the
+next cycle, so it sees either both writes or neither.
+
+Each macro sits behind a wrapper (``kvc_sram_256x64``, ``kvc_sram_256x128``,
+``kvc_sram_256x32``) with its BIST collar and its capture register. The capture register
+takes ``rd_out`` every cycle with no gate in between, and the collar compares that register's
+output in parallel with the read path.
+
+The kit's simulation models OR each write into the old word, so we use our own models of the
+three macros (``tb/models``): a plain overwrite, unknown read data when ``ce_in`` is low, and a
+stuck-at fault that the bench places through ``kvc_fault_pkg``. Sign-off names them as the
+macro models.
+
+Units and pipelines
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - ``kvc_write_ingress``
+     - port register, beat pairing, configuration packets, protocol errors
+   * - ``kvc_config``
+     - decay and outlier count per kind
+   * - ``kvc_channel_stats``
+     - 2 kinds x 128 channels x 15-bit decaying absolute maximum, 64 update lanes
+   * - ``kvc_outlier_select``
+     - top-8 scan per kind and the installed masks
+   * - ``kvc_quantizer``
+     - mask snapshot, group maxima, scale, INT4 rounding, outlier extraction, beat-0 hold
+   * - ``kvc_store``
+     - phase, the eleven wrappers and their collars
+   * - ``kvc_read_pipe``
+     - request register, credits, four-row buffer, dequantizer
+   * - ``kvc_outlier_merge``
+     - index decode and merge of 8 outliers into 64 lanes
+   * - ``kvc_read_egress``
+     - output register and skid buffer
+   * - ``kvc_pass_through``
+     - two-stage 257-bit pipeline, no reset
+   * - ``kvc_mbist``
+     - March C controller, backgrounds, first-failure capture
+   * - ``kvc_tap``, ``kvc_tap_bridge``
+     - TAP controller, IR, IDCODE, BYPASS, USER_BIST and the crossing into the core
+   * - ``kvc_reset_sync``, ``kvc_sync``, ``kvc_clock_gate``
+     - reset synchronizer, two-flop synchronizer, ICG wrapper
+
+``LANES`` is 64: the datapath handles one 64-channel beat per cycle, so each port moves one
+vector every two cycles. The specification's throughput goal (at least 495 vectors per 1,000
+cycles on each port) can only be met with 64 lanes, because 32 lanes would halve it.
+
+Write pipeline
+--------------
+
+Cycle H is the cycle in which a beat is accepted. The beat sits in the port register in cycle
+H+1, where its 64 statistics are read, compared and written back in the same cycle. The scan
+reads two statistics per beat there as well. The quantizer then takes the mask (beat 0 only),
+finds the outlier channels and the two group maxima, rounds to INT4 and extracts the outlier
+values, and registers the write request in cycle H+5. The low half is written in cycle H+5 or
+H+6 (whichever is phase 0) and the high half one cycle later, so the last macro write lands
+at most 7 cycles after beat 1.
+
+Read pipeline
+-------------
+
+A request accepted in cycle R is registered in R+1 and reads the low half at the first phase-1
+cycle from R+1 on. If beat 1 of a vector was accepted in cycle H, its low half is written by
+H+6 at the latest, and a read accepted in R = H+5 or later reads the low half in H+7 or later,
+after that write. Reads accepted 5 or more cycles after beat 1 therefore return the new
+vector, against the specification's limit of 12.
+
+The captured row (512 INT4, 32 scale, 128 value and 64 index bits) goes into a four-row
+buffer. After it, the dequantizer, the index decode into one-hot lane selects, the merge and
+the output stage hold on the skid buffer's registered ready, and ``rd_ready`` drives only the
+skid buffer. A credit counter admits a request only when the row buffer has room.
+
+Selection rule
+--------------
+
+The top-8 scan of a kind starts after every 64th completed vector of that kind and is stepped
+by that kind's data beats, two channels a beat, so a scan takes 64 beats. The mask a vector
+uses is taken at its beat 0 and kept for its beat 1, and a new mask applies from the first
+beat 0 after the scan's last step (vector 64n+96 without protocol errors). The mask is
+therefore a function of the sequence of beats alone, and the reference model works at the
+transaction level.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - relation
+   * - ``clk``
+     - port, shared with the attention core
+     - 1.0 ns (10 ns in scan shift)
+     - 
+   * - ``tck``
+     - port
+     - 20 ns (10 ns in scan shift)
+     - asynchronous to ``clk`` except in scan shift, where it runs in phase with it
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - what runs
+     - ``clk``
+     - ``tck``
+     - case analysis
+   * - ``func``
+     - traffic, configuration, TAP access
+     - 1.0 ns
+     - 20 ns
+     - ``test_mode`` = 0, ``scan_en`` = 0
+   * - ``shift``
+     - scan load and unload
+     - 10 ns
+     - 10 ns
+     - ``test_mode`` = 1, ``scan_en`` = 1
+   * - ``capture``
+     - at-speed capture
+     - 1.0 ns
+     - 20 ns
+     - ``test_mode`` = 1, ``scan_en`` = 0
+   * - ``bist``
+     - March C on all macros
+     - 1.0 ns
+     - 20 ns
+     - ``test_mode`` = 0, ``scan_en`` = 0, collars selected
+
+Every core flop has a synchronous reset from ``kvc_reset_sync``, because ASAP7 has no scan flop
+with an asynchronous reset. The ready flops are cleared one cycle before the datapath and
+released one cycle after it. The pass-through flops and the high-half write register have no
+reset. The TAP keeps the asynchronous ``trst_n`` on its few flops, held off in test mode.
+
+The TAP and the core meet in ``kvc_tap_bridge``. BIST start is a level request from the TAP and
+an acknowledge from the core, each through a two-flop synchronizer. On a core reset the
+acknowledge takes the synchronized request's value, so a request that is pending at the reset
+is never served twice. The BIST result registers have no reset and change only at the end of a
+run, while the done flag is low, and done rises a cycle after they load. The TAP samples them
+only while its synchronized done flag is high, so they are stable whenever it does. Busy falls
+a cycle after done rises, so the TAP never sees both low between a run and its result.
+
+Test
+====
+
+Scan
+----
+
+Every flop is a scan flop, swapped in after the floorplan, and 16 chains of about 950 flops are
+stitched by location after the first global placement. The longest chain may be at most 2%
+longer than the shortest. A lockup latch goes wherever a chain passes from one clock-gate
+branch or clock domain to another, falling-edge TAP flops lead their chain, and no chain ends
+on a synchronizer's first stage. The chain description for test engineers is written by the
+stitch stage.
+
+Memory BIST
+-----------
+
+We take the March C test, alternating-bit data backgrounds against coupling between adjacent
+bits, and the practice of starting self-test and reading its result codes over the test port
+from "Testability Design and Realization of User Special Keyboard" (sections 1.2 and 3.2.3).
+
+March C has seven elements and 11 operations per word:
+``{any(w0); up(r0,w1); up(r1,w0); any(r0); down(r0,w1); down(r1,w0); any(r0)}``. With four
+backgrounds and all 11 macros in parallel, one run takes 4 x 11 x 256 = 11,264 operation
+cycles. Starting takes two cycles for the readies to fall and at most a few more for accesses
+already taken, and the last compare lands three cycles after the last read, which leaves
+about 720 cycles of margin against the limit of 12,000.
+
+Floorplan
+=========
+
+Data flows from south to north. The write port and its pipeline fill the south band, the read
+pipeline and the read port the north band, and the macros stand in two rows across the middle.
+The lower row holds D0 to D3, I and S, and the upper row D4 to D7. V is 84 um tall and a FinFET
+macro can't be turned on its side, so V stands upright at one end, across both rows and the
+channel. Macros take only R0, R180, MX and MY. They stand in pairs with their pin edges facing
+a shared vertical channel, which holds the collars and capture flops. The channel between the
+rows carries the pass-through bus from the west pins to the east pins on M6 and is kept free
+of other long wiring. Its flops sit by the west and east pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - south
+     - write port, clocks and resets, TAP, scan
+   * - north
+     - read request and response
+   * - west
+     - ``pt_in_valid``, ``pt_in_data``
+   * - east
+     - ``pt_out_valid``, ``pt_out_data``
+
+Signals use M1 to M7. M8 and M9 carry power only.
+
+Power
+=====
+
+The specification limits static drop to 3% per rail at 1.25 times the peak workload's power,
+which is 2.4% at the workload's power. The macros alone take 34 mW (nine 256x64 at 3.0 mW, the
+256x128 at 5.0 and the 256x32 at 2.0). The supply enters from VDD and VSS bumps on a 50 um
+array, so the grid is sized from the current per bump: M8 and M9 straps for it, M5 to M7 straps
+tightened over the macro rows, and each bump modelled as its pad footprint in the sign-off
+sources.
