@@ -128,7 +128,8 @@ Write port
 
 A vector is sent as beat 0 (``wr_beat`` = 0, channels 0 to 63) followed by beat 1
 (``wr_beat`` = 1, channels 64 to 127), with the same ``wr_slot`` and ``wr_kind`` and no other
-write transfer between them. Idle cycles between the two beats are allowed. The row that a
+write transfer between them. Idle cycles between the two beats are allowed. The port has one
+pending beat 0 for both kinds. The row that a
 vector occupies is ``{wr_kind, wr_slot}``.
 
 ``wr_ready`` is high at all times except during a core reset and while BIST holds the ports,
@@ -213,7 +214,8 @@ greater than the eighth entry's, or the list is not yet full, so ties keep the l
 and ``2s`` is offered before ``2s+1``. After step 63 the list becomes the kind's mask.
 
 A vector takes its mask at its beat 0 and uses it for both beats. A new mask is used from the
-first beat 0 of the kind taken after step 63. With no protocol errors the scan covers vectors
+first beat 0 of the kind taken after step 63, so a beat 0 that makes step 63 itself still
+takes the old mask. Abandoned beat 0s step the scan of their own kind; dropped beats do not. With no protocol errors the scan covers vectors
 ``64n+64`` to ``64n+95`` and the new mask first applies to vector ``64n+96`` of the kind.
 
 Entry ``j`` (0 to 7) of the mask is the channel of rank ``j``. It is valid when a selection has
@@ -230,7 +232,7 @@ exponent with zero and subnormal inputs taken as 0 and Inf or NaN taken as 254 w
 
 ``scale = max(max(E') - 2, 1)``
 
-over the group's non-outlier channels (0 when there are none). The channel's code is
+where the maximum is taken over the group's non-outlier channels. The channel's code is
 ``q = sign * min(round(1.m * 2^(E' - scale)), 7)`` for ``E'`` > 0, and 0 for ``E'`` = 0, where
 round is to nearest with ties to even. ``q`` is stored as a 4-bit two's complement code from
 -7 to 7. A valid outlier channel stores code 0 and its exact BF16 value in the side store.
