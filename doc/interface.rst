@@ -132,8 +132,9 @@ write transfer between them. Idle cycles between the two beats are allowed. The 
 pending beat 0 for both kinds. The row that a
 vector occupies is ``{wr_kind, wr_slot}``.
 
-``wr_ready`` is high at all times except during a core reset and while BIST holds the ports,
-so the port takes one beat per cycle, or one vector every two cycles.
+The slice handles 32 channels per cycle, so a beat occupies it for two cycles. ``wr_ready`` is
+low in the cycle after each accepted beat, and also during a core reset and while BIST holds the
+ports. The port therefore takes at most one beat every two cycles, or one vector every four.
 
 Configuration packets
 ---------------------
@@ -248,7 +249,8 @@ with beat 0 and then beat 1 on ``rd_valid``, in request order. Each beat carries
   exact product, which is always normal (the biased exponent lies between 1 and 254).
 
 A row that was never written since BIST or power-up returns unknown data. With ``rd_ready``
-held high the port accepts one request every two cycles and returns one beat every cycle.
+held high the port accepts one request every four cycles and returns one beat every two
+cycles.
 ``rd_req_ready`` drops when the slice's row buffer has no room for another request, and
 during a core reset and BIST.
 
@@ -311,9 +313,8 @@ Resets
      - puts the TAP in Test-Logic-Reset with IDCODE selected; a BIST run continues and its
        result can be read afterwards
 
-``wr_ready`` and ``rd_req_ready`` fall one cycle before the core logic is reset and rise one
-cycle after it leaves reset, so no transfer is taken while the logic behind the port is in
-reset. The first write beat or read request can be taken in the first cycle in which the ready
+``wr_ready`` and ``rd_req_ready`` fall one cycle before the core logic is reset and rise only
+after it has left reset, so no transfer is taken while the logic behind the port is in reset. The first write beat or read request can be taken in the first cycle in which the ready
 is high. Both resets may be asserted together and in any order. A BIST start that has reached
 the core before a reset of either side runs once or not at all: it is never lost after the
 TAP reads "running" and never repeated.

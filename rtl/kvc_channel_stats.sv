@@ -1,0 +1,116 @@
+// Decaying absolute maximum of every channel, per kind, held in flops.
+// Each of the 64 lanes reads the statistic of its channel from the bank of the beat's kind and
+// half, applies stat = max(mag, max(stat - decay, 0)) and writes the result back in the same
+// cycle. The four banks are clocked through their own clock gates. The outlier scan reads two
+// statistics per beat, as they stood before the beat's own update.
+module kvc_channel_stats
+  import kvc_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_core,
+  input  logic             test_enable,
+
+  // Data beat
+  input  logic             beat_valid,
+  input  logic             beat_kind,
+  input  logic             beat_half,
+  input  logic [1023:0]    beat_data,
+
+  // Configuration
+  input  logic [1:0][14:0] decay,
+
+  // Outlier scan
+  input  logic [5:0]       scan_step,
+  output logic [1:0][14:0] scan_stat
+);
+
+  localparam logic [14:0] LARGEST_FINITE = 15'h7F7F;
+
+  // Banks by kind and half
+  logic [1:0][1:0][LANES-1:0][STAT_BITS-1:0] stat;
+  logic [LANES-1:0][STAT_BITS-1:0] updated;
+  logic [STAT_BITS-1:0] beat_decay;
+
+  assign beat_decay = decay[beat_kind];
+
+  // Update lanes
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic [7:0]  exponent;
+    logic [14:0] magnitude;
+    logic [14:0] current;
+    logic [14:0] decayed;
+    logic [16:0] operand_stat;
+    logic [16:0] operand_decay;
+    logic [16:0] operand_magnitude;
+    logic [16:0] sum_bits;
+    logic [15:0] carry_bits;
+    logic [16:0] excess;
+    logic        keep;
+
+    assign exponent = beat_data[16*l+14 -: 8];
+    assign current = stat[beat_kind][beat_half][l];
+
+    always_comb begin
+      if (exponent == 8'h00) begin
+        magnitude = '0;
+      end else if (exponent == 8'hFF) begin
+        magnitude = LARGEST_FINITE;
+      end else begin
+        magnitude = beat_data[16*l+14 -: 15];
+      end
+    end
+
+    assign decayed = current - beat_decay;
+
+    // The decayed value is kept when current - decay - magnitude - 1 is not negative. We form that
+    // sum with a carry-save step beside the subtraction instead of after it, to keep the loop short.
+    // A negative current - decay is never kept, so no separate clamp at zero is needed.
+    assign operand_stat = {2'b00, current};
+    assign operand_decay = {2'b11, ~beat_decay};
+    assign operand_magnitude = {2'b11, ~magnitude};
+    assign sum_bits = operand_stat ^ operand_decay ^ operand_magnitude;
+    assign carry_bits = (operand_stat[15:0] & operand_decay[15:0]) | (operand_stat[15:0] & operand_magnitude[15:0]) | (operand_decay[15:0] & operand_magnitude[15:0]);
+    assign excess = sum_bits + {carry_bits, 1'b1};
+    assign keep = !excess[16];
+
+    assign updated[l] = keep ? decayed : magnitude;
+  end
+
+  // Write back through one clock gate per bank
+  for (genvar k = 0; k < 2; k++) begin : g_kind
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic enable;
+      logic gated_clk;
+      logic [LANES-1:0][STAT_BITS-1:0] bank;
+
+      assign enable = rst_core || (beat_valid && (beat_kind == 1'(k)) && (beat_half == 1'(h)));
+
+      kvc_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (enable),
+        .test_enable (test_enable),
+        .gclk        (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        if (rst_core) begin
+          bank <= '0;
+        end else begin
+          bank <= updated;
+        end
+      end
+
+      assign stat[k][h] = bank;
+    end
+  end
+
+  // Scan read: channels 2s and 2s+1 of the beat's kind
+  logic [1:0][LANES-1:0][STAT_BITS-1:0] scan_kind;
+  logic [LANES-1:0][STAT_BITS-1:0] scan_half;
+
+  assign scan_kind = stat[beat_kind];
+  assign scan_half = scan_kind[scan_step[5]];
+  assign scan_stat[0] = scan_half[{scan_step[4:0], 1'b0}];
+  assign scan_stat[1] = scan_half[{scan_step[4:0], 1'b1}];
+
+endmodule

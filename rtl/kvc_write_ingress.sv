@@ -1,0 +1,129 @@
+// Write port: ready, port register, beat pairing and protocol-error flags.
+// A beat 0 is always passed on and becomes pending; a beat 1 is passed on only when it matches
+// the pending beat 0 in slot and kind. Pairing is decided from the incoming beat in the cycle it
+// is accepted, so beat_valid and cfg_valid come straight from flops in the following cycle.
+module kvc_write_ingress (
+  input  logic          clk,
+  input  logic          rst_ready,
+  input  logic          rst_core,
+
+  // Write port
+  input  logic          wr_valid,
+  output logic          wr_ready,
+  input  logic [1023:0] wr_data,
+  input  logic [6:0]    wr_slot,
+  input  logic          wr_kind,
+  input  logic          wr_beat,
+  input  logic          wr_cfg,
+
+  // BIST holds the port
+  input  logic          hold,
+
+  // Data beat
+  output logic          beat_valid,
+  output logic          beat_kind,
+  output logic          beat_half,
+  output logic [6:0]    beat_slot,
+  output logic [1023:0] beat_data,
+
+  // Configuration packet
+  output logic          cfg_valid,
+  output logic          cfg_kind,
+  output logic [31:0]   cfg_data,
+
+  // Sticky flags: configuration between beats, orphan beat 0, lone beat 1
+  output logic [2:0]    protocol_errors
+);
+
+  // Ready
+  always_ff @(posedge clk) begin
+    if (rst_ready) begin
+      wr_ready <= 1'b0;
+    end else begin
+      wr_ready <= !hold;
+    end
+  end
+
+  // Decode of the incoming transfer
+  logic transfer;
+  logic data_beat;
+  logic config_packet;
+  logic match;
+  logic accept;
+  logic lone_beat1;
+  logic orphan_beat0;
+  logic cfg_between;
+
+  logic       pending_valid;
+  logic [6:0] pending_slot;
+  logic       pending_kind;
+
+  assign transfer = wr_valid && wr_ready;
+  assign data_beat = transfer && !wr_cfg;
+  assign config_packet = transfer && wr_cfg;
+  assign match = pending_valid && (wr_slot == pending_slot) && (wr_kind == pending_kind);
+  assign accept = data_beat && (!wr_beat || match);
+
+  assign lone_beat1 = data_beat && wr_beat && !match;
+  assign orphan_beat0 = data_beat && pending_valid && (!wr_beat || !match);
+  assign cfg_between = config_packet && pending_valid;
+
+  // Pending beat 0. BIST leaves it alone, so its beat 1 is taken after the run.
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      pending_valid <= 1'b0;
+    end else if (transfer) begin
+      pending_valid <= data_beat && !wr_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (transfer) begin
+      pending_slot <= wr_slot;
+      pending_kind <= wr_kind;
+    end
+  end
+
+  // Port register
+  logic          port_kind;
+  logic          port_beat;
+  logic [6:0]    port_slot;
+  logic [1023:0] port_data;
+
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      beat_valid <= 1'b0;
+      cfg_valid <= 1'b0;
+    end else begin
+      beat_valid <= accept;
+      cfg_valid <= config_packet;
+    end
+  end
+
+  // The data register loads every cycle because only the valid bits qualify it.
+  always_ff @(posedge clk) begin
+    port_kind <= wr_kind;
+    port_beat <= wr_beat;
+    port_slot <= wr_slot;
+    port_data <= wr_data;
+  end
+
+  assign beat_kind = port_kind;
+  assign beat_half = port_beat;
+  assign beat_slot = port_slot;
+  assign beat_data = port_data;
+  assign cfg_kind = port_kind;
+  assign cfg_data = port_data[31:0];
+
+  // Protocol errors
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      protocol_errors <= 3'b000;
+    end else begin
+      protocol_errors[0] <= protocol_errors[0] || lone_beat1;
+      protocol_errors[1] <= protocol_errors[1] || orphan_beat0;
+      protocol_errors[2] <= protocol_errors[2] || cfg_between;
+    end
+  end
+
+endmodule
