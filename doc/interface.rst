@@ -28,7 +28,7 @@ is synchronous to the rising edge of ``clk``.
    * - ``rst_n``
      - in
      - 1
-     - core reset, asynchronous assertion, synchronized inside
+     - core reset, sampled by ``clk`` through a synchronizer; takes effect within 4 cycles
    * - ``tck``
      - in
      - 1
@@ -315,9 +315,13 @@ Resets
 
 ``wr_ready`` and ``rd_req_ready`` fall one cycle before the core logic is reset and rise only
 after it has left reset, so no transfer is taken while the logic behind the port is in reset. The first write beat or read request can be taken in the first cycle in which the ready
-is high. Both resets may be asserted together and in any order. A BIST start that has reached
-the core before a reset of either side runs once or not at all: it is never lost after the
-TAP reads "running" and never repeated.
+is high. Both resets may be asserted together and in any order. A BIST start is never repeated, and
+never lost once the TAP has read "running":
+
+* a start requested while the core is in reset runs once the reset ends;
+* a core reset during a run ends it, and the status then reads "not run";
+* a TAP reset before the request has reached the core may drop the start (the TAP can't have
+  read "running" yet); after that, the run continues and its result stays readable.
 
 Test access port
 ================

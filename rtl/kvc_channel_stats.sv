@@ -1,36 +1,50 @@
 // Decaying absolute maximum of every channel, per kind, held in flops.
-// Each of the 64 lanes reads the statistic of its channel from the bank of the beat's kind and
-// half, applies stat = max(mag, max(stat - decay, 0)) and writes the result back in the same
-// cycle. The four banks are clocked through their own clock gates. The outlier scan reads two
-// statistics per beat, as they stood before the beat's own update.
+// A beat reaches us as PARTS parts of LANES channels, one a cycle. Each lane reads the statistic of
+// its channel from the bank of the part's kind, half and part, applies
+// stat = max(mag, max(stat - decay, 0)) and writes the result back in the same cycle, through one
+// clock gate per bank. The outlier scan reads two statistics in the first part cycle of a beat,
+// before either part is written back.
 module kvc_channel_stats
   import kvc_pkg::*;
 (
-  input  logic             clk,
-  input  logic             rst_core,
-  input  logic             test_enable,
+  input  logic                  clk,
+  input  logic                  rst_core,
+  input  logic                  test_enable,
 
-  // Data beat
-  input  logic             beat_valid,
-  input  logic             beat_kind,
-  input  logic             beat_half,
-  input  logic [1023:0]    beat_data,
+  // Data beat, one part a cycle
+  input  logic                  beat_valid,
+  input  logic                  beat_kind,
+  input  logic                  beat_half,
+  input  logic                  beat_part,
+  input  logic [16*LANES-1:0]   beat_data,
 
   // Configuration
-  input  logic [1:0][14:0] decay,
+  input  logic [1:0][14:0]      decay,
 
   // Outlier scan
-  input  logic [5:0]       scan_step,
-  output logic [1:0][14:0] scan_stat
+  input  logic [5:0]            scan_step,
+  output logic [1:0][14:0]      scan_stat
 );
 
+  localparam int PARTS = CHANNELS / 2 / LANES;
+  localparam int BANKS = CHANNELS / LANES;
   localparam logic [14:0] LARGEST_FINITE = 15'h7F7F;
 
-  // Banks by kind and half
-  logic [1:0][1:0][LANES-1:0][STAT_BITS-1:0] stat;
+  // Banks by kind, then by half and part
+  logic [1:0][BANKS-1:0][LANES-1:0][STAT_BITS-1:0] stat;
+  logic [BANKS-1:0][LANES-1:0][STAT_BITS-1:0] kind_stat;
   logic [LANES-1:0][STAT_BITS-1:0] updated;
   logic [STAT_BITS-1:0] beat_decay;
+  logic [$clog2(BANKS)-1:0] bank;
 
+  if (PARTS > 1) begin : g_bank_two
+    assign bank = {beat_half, beat_part};
+  end else begin : g_bank_one
+    assign bank = beat_half;
+  end
+
+  // The lanes and the scan share the kind select
+  assign kind_stat = stat[beat_kind];
   assign beat_decay = decay[beat_kind];
 
   // Update lanes
@@ -48,7 +62,7 @@ module kvc_channel_stats
     logic        keep;
 
     assign exponent = beat_data[16*l+14 -: 8];
-    assign current = stat[beat_kind][beat_half][l];
+    assign current = kind_stat[bank][l];
 
     always_comb begin
       if (exponent == 8'h00) begin
@@ -78,12 +92,12 @@ module kvc_channel_stats
 
   // Write back through one clock gate per bank
   for (genvar k = 0; k < 2; k++) begin : g_kind
-    for (genvar h = 0; h < 2; h++) begin : g_half
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
       logic enable;
       logic gated_clk;
-      logic [LANES-1:0][STAT_BITS-1:0] bank;
+      logic [LANES-1:0][STAT_BITS-1:0] bank_stat;
 
-      assign enable = rst_core || (beat_valid && (beat_kind == 1'(k)) && (beat_half == 1'(h)));
+      assign enable = rst_core || (beat_valid && (beat_kind == 1'(k)) && (bank == b));
 
       kvc_clock_gate u_clock_gate (
         .clk         (clk),
@@ -94,23 +108,20 @@ module kvc_channel_stats
 
       always_ff @(posedge gated_clk) begin
         if (rst_core) begin
-          bank <= '0;
+          bank_stat <= '0;
         end else begin
-          bank <= updated;
+          bank_stat <= updated;
         end
       end
 
-      assign stat[k][h] = bank;
+      assign stat[k][b] = bank_stat;
     end
   end
 
   // Scan read: channels 2s and 2s+1 of the beat's kind
-  logic [1:0][LANES-1:0][STAT_BITS-1:0] scan_kind;
-  logic [LANES-1:0][STAT_BITS-1:0] scan_half;
+  logic [CHANNELS/2-1:0][1:0][STAT_BITS-1:0] pairs;
 
-  assign scan_kind = stat[beat_kind];
-  assign scan_half = scan_kind[scan_step[5]];
-  assign scan_stat[0] = scan_half[{scan_step[4:0], 1'b0}];
-  assign scan_stat[1] = scan_half[{scan_step[4:0], 1'b1}];
+  assign pairs = kind_stat;
+  assign scan_stat = pairs[scan_step];
 
 endmodule

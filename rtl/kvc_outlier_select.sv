@@ -1,18 +1,19 @@
 // Top-8 outlier selection per kind, stepped by data beats.
 // After every 64th completed vector of a kind, its next 64 data beats each offer two channels,
-// with the statistics read before the beat's update, to a ranked list of eight. Both candidates
-// are registered and inserted in the following cycle. The list becomes the kind's mask in the
-// cycle that inserts step 63.
+// with the statistics read in the beat's first part cycle, before its update, to a ranked list of
+// eight. Both candidates are registered and inserted in the following cycle. The list becomes the
+// kind's mask in the cycle that inserts step 63.
 module kvc_outlier_select
   import kvc_pkg::*;
 (
   input  logic                 clk,
   input  logic                 rst_core,
 
-  // Data beat
+  // Data beat, one part a cycle
   input  logic                 beat_valid,
   input  logic                 beat_kind,
   input  logic                 beat_half,
+  input  logic                 beat_part,
 
   // Statistics read
   output logic [5:0]           scan_step,
@@ -36,6 +37,11 @@ module kvc_outlier_select
     end
   end
 
+  // Each beat counts once, at its first part
+  logic beat_start;
+
+  assign beat_start = beat_valid && !beat_part;
+
   // Vector count and scan step per kind
   logic [1:0][5:0] completed;
   logic [1:0]      scanning;
@@ -45,7 +51,7 @@ module kvc_outlier_select
     logic beat_of_kind;
     logic vector_done;
 
-    assign beat_of_kind = beat_valid && (beat_kind == 1'(k));
+    assign beat_of_kind = beat_start && (beat_kind == 1'(k));
     assign vector_done = beat_of_kind && beat_half;
 
     always_ff @(posedge clk) begin
@@ -88,7 +94,7 @@ module kvc_outlier_select
     if (rst_core) begin
       candidate_valid <= 1'b0;
     end else begin
-      candidate_valid <= beat_valid && scanning[beat_kind];
+      candidate_valid <= beat_start && scanning[beat_kind];
     end
   end
 
@@ -215,11 +221,9 @@ module kvc_outlier_select
     logic insert;
     logic install;
     logic installed;
-    logic selected;
 
     assign insert = candidate_valid && (candidate_kind == 1'(k));
     assign install = insert && last;
-    assign selected = installed || install;
 
     always_ff @(posedge clk) begin
       if (insert) begin
@@ -235,18 +239,17 @@ module kvc_outlier_select
       end
     end
 
-    // The valid bits follow a new count one cycle after the packet. The earliest beat 0 after it
-    // takes its mask a cycle later still, so it sees the new count.
     always_ff @(posedge clk) begin
       if (rst_core) begin
         installed <= 1'b0;
-        mask_valid[k] <= '0;
-      end else begin
-        installed <= selected;
-        for (int j = 0; j < OUTLIERS; j++) begin
-          mask_valid[k][j] <= selected && (outlier_count[k] > 4'(j));
-        end
+      end else if (install) begin
+        installed <= 1'b1;
       end
+    end
+
+    // Entries in force under the current count
+    for (genvar j = 0; j < OUTLIERS; j++) begin : g_valid
+      assign mask_valid[k][j] = installed && (outlier_count[k] > 4'(j));
     end
   end
 

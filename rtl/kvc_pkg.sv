@@ -1,7 +1,7 @@
 package kvc_pkg;
 
   // Datapath size
-  localparam int LANES = 64;
+  localparam int LANES = 32;
   localparam int CHANNELS = 128;
   localparam int BEAT_BITS = 1024;
   localparam int OUTLIERS = 8;

@@ -1,7 +1,9 @@
 // Write quantizer: outlier flags, group scales, INT4 rounding, outlier extraction and packing.
-// A beat 0 takes the mask of its kind one cycle after the port register and holds it for its
-// beat 1. The group maxima are split over two stages, the codes are rounded in the third, and
-// beat 0's packed half waits in a hold register until beat 1 completes the write request.
+// Each part of LANES channels (one or two groups of 32) takes two cycles. The first flags the
+// vector's outliers, extracts their values and forms the first levels of each group maximum, and
+// the second finishes the maximum and rounds every channel against it. The parts of a vector are
+// collected in the request register, the first through a skid register, and the last part issues
+// the request.
 module kvc_quantizer
   import kvc_pkg::*;
 (
@@ -9,12 +11,13 @@ module kvc_quantizer
   input  logic                 rst_core,
   input  logic                 test_enable,
 
-  // Data beat
+  // Data beat, one part a cycle
   input  logic                 beat_valid,
   input  logic                 beat_kind,
   input  logic                 beat_half,
+  input  logic                 beat_part,
   input  logic [6:0]           beat_slot,
-  input  logic [1023:0]        beat_data,
+  input  logic [16*LANES-1:0]  beat_data,
 
   // Masks
   input  logic [1:0][7:0][6:0] mask_index,
@@ -33,8 +36,12 @@ module kvc_quantizer
   output logic                 busy
 );
 
+  localparam int PARTS = CHANNELS / 2 / LANES;
+  localparam int SLOTS = 2 * PARTS;
   localparam int GROUP = 32;
-  localparam int GROUPS = LANES / GROUP;
+  localparam int PART_GROUPS = LANES / GROUP;
+  localparam int LANE_BITS = $clog2(LANES);
+  localparam int PARTIALS = 4;
 
   function automatic logic [7:0] larger(input logic [7:0] a, input logic [7:0] b);
     return (a > b) ? a : b;
@@ -45,233 +52,311 @@ module kvc_quantizer
     return {biased[7:1], biased[0] && (biased != 8'hFF)};
   endfunction
 
-  // Stage 1: beat register
-  logic          s1_valid;
-  logic          s1_kind;
-  logic          s1_half;
-  logic [6:0]    s1_slot;
-  logic [1023:0] s1_data;
+  // With one part a beat, beats come every cycle and a mask installed by the step of one beat is
+  // written a cycle after the next beat 0 reaches the port register. We take the beat one stage
+  // later in that case, so that beat 0 still sees the new mask.
+  logic                in_valid;
+  logic                in_kind;
+  logic                in_half;
+  logic                in_part;
+  logic [6:0]          in_slot;
+  logic [16*LANES-1:0] in_data;
 
-  always_ff @(posedge clk) begin
-    if (rst_core) begin
-      s1_valid <= 1'b0;
-    end else begin
-      s1_valid <= beat_valid;
+  if (PARTS > 1) begin : g_direct
+    assign in_valid = beat_valid;
+    assign in_kind = beat_kind;
+    assign in_half = beat_half;
+    assign in_part = beat_part;
+    assign in_slot = beat_slot;
+    assign in_data = beat_data;
+  end else begin : g_delayed
+    always_ff @(posedge clk) begin
+      if (rst_core) begin
+        in_valid <= 1'b0;
+      end else begin
+        in_valid <= beat_valid;
+      end
     end
+
+    always_ff @(posedge clk) begin
+      in_kind <= beat_kind;
+      in_half <= beat_half;
+      in_slot <= beat_slot;
+      in_data <= beat_data;
+    end
+
+    assign in_part = 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    s1_kind <= beat_kind;
-    s1_half <= beat_half;
-    s1_slot <= beat_slot;
-    s1_data <= beat_data;
+  // Place of the part in its vector: 0 is the first part of beat 0
+  logic [$clog2(SLOTS)-1:0] in_slot_index;
+
+  if (PARTS > 1) begin : g_index_two
+    assign in_slot_index = {in_half, in_part};
+  end else begin : g_index_one
+    assign in_slot_index = in_half;
   end
 
-  // Mask snapshot: a beat 0 takes its kind's mask and a beat 1 uses the one held for it
+  // Mask snapshot: the first part of a beat 0 takes its kind's mask, later parts the held one
+  logic            taking;
   logic [7:0][6:0] held_index;
   logic [7:0]      held_valid;
-  logic [7:0][6:0] s1_index;
-  logic [7:0]      s1_entry_valid;
+  logic [7:0][6:0] entry_index;
+  logic [7:0]      entry_valid;
 
-  assign s1_index = s1_half ? held_index : mask_index[s1_kind];
-  assign s1_entry_valid = s1_half ? held_valid : mask_valid[s1_kind];
+  assign taking = in_valid && (in_slot_index == '0);
+  assign entry_index = taking ? mask_index[in_kind] : held_index;
+  assign entry_valid = taking ? mask_valid[in_kind] : held_valid;
 
   always_ff @(posedge clk) begin
-    if (s1_valid && !s1_half) begin
-      held_index <= s1_index;
-      held_valid <= s1_entry_valid;
+    if (taking) begin
+      held_index <= entry_index;
+      held_valid <= entry_valid;
     end
   end
 
-  // Outlier flags of the beat's 64 channels
-  logic [LANES-1:0]      s1_outlier;
-  logic [LANES-1:0][7:0] s1_exponent;
+  // Outlier flags and values. An entry hits one lane when its channel lies in this part.
+  logic [7:0]              entry_here;
+  logic [7:0][LANES-1:0]   entry_hit;
+  logic [7:0][15:0]        entry_value;
+  logic [LANES-1:0][7:0]   lane_hit;
+  logic [LANES-1:0]        outlier;
+
+  for (genvar j = 0; j < OUTLIERS; j++) begin : g_entry
+    logic [15:0] value;
+
+    assign entry_here[j] = entry_valid[j] && (entry_index[j][6:LANE_BITS] == in_slot_index);
+
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+      assign entry_hit[j][l] = entry_here[j] && (entry_index[j][LANE_BITS-1:0] == LANE_BITS'(l));
+      assign lane_hit[l][j] = entry_hit[j][l];
+    end
+
+    always_comb begin
+      value = '0;
+      for (int l = 0; l < LANES; l++) begin
+        value = value | (in_data[16*l +: 16] & {16{entry_hit[j][l]}});
+      end
+    end
+
+    assign entry_value[j] = value;
+  end
 
   for (genvar l = 0; l < LANES; l++) begin : g_flag
-    logic [7:0] hit;
-
-    for (genvar j = 0; j < OUTLIERS; j++) begin : g_entry
-      assign hit[j] = s1_entry_valid[j] && (s1_index[j] == {s1_half, 6'(l)});
-    end
-
-    assign s1_outlier[l] = |hit;
-    assign s1_exponent[l] = s1_outlier[l] ? 8'h00 : effective_exponent(s1_data[16*l+7 +: 8]);
+    assign outlier[l] = |lane_hit[l];
   end
 
-  // Group maxima, first two levels
-  logic [GROUPS-1:0][15:0][7:0] s1_level1;
-  logic [GROUPS-1:0][7:0][7:0]  s1_level2;
+  // Value of each entry, filled in by the part that holds its channel. The first part of a vector
+  // clears every entry that it does not fill.
+  logic [7:0][15:0] value_store;
 
-  for (genvar g = 0; g < GROUPS; g++) begin : g_level1
+  for (genvar j = 0; j < OUTLIERS; j++) begin : g_store
+    always_ff @(posedge clk) begin
+      if (in_valid && (entry_here[j] || taking)) begin
+        value_store[j] <= entry_value[j];
+      end
+    end
+  end
+
+  // Lane fields for rounding: sign, exponent (0 for an outlier) and the mantissa bits that rounding
+  // can reach at a shift of 0 to 3, with the low four folded into one sticky bit
+  typedef struct packed {
+    logic       sign;
+    logic [7:0] exponent;
+    logic [2:0] mantissa;
+    logic       sticky;
+  } lane_t;
+
+  lane_t [LANES-1:0]     lane;
+  logic [LANES-1:0][7:0] flagged;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_field
+    logic [15:0] value;
+    logic [6:0]  mantissa;
+
+    assign value = in_data[16*l +: 16];
+    assign mantissa = value[6:0] | {7{value[14:7] == 8'hFF}};
+    assign flagged[l] = outlier[l] ? 8'h00 : effective_exponent(value[14:7]);
+
+    assign lane[l].sign = value[15];
+    assign lane[l].exponent = flagged[l];
+    assign lane[l].mantissa = mantissa[6:4];
+    assign lane[l].sticky = |mantissa[3:0];
+  end
+
+  // Group maxima, first three levels
+  logic [PART_GROUPS-1:0][PARTIALS-1:0][7:0] partial;
+
+  for (genvar g = 0; g < PART_GROUPS; g++) begin : g_level
+    logic [15:0][7:0] level1;
+    logic [7:0][7:0]  level2;
+
     for (genvar i = 0; i < 16; i++) begin : g_pair
-      assign s1_level1[g][i] = larger(s1_exponent[GROUP*g+2*i], s1_exponent[GROUP*g+2*i+1]);
+      assign level1[i] = larger(flagged[GROUP*g+2*i], flagged[GROUP*g+2*i+1]);
     end
     for (genvar i = 0; i < 8; i++) begin : g_quad
-      assign s1_level2[g][i] = larger(s1_level1[g][2*i], s1_level1[g][2*i+1]);
+      assign level2[i] = larger(level1[2*i], level1[2*i+1]);
+    end
+    for (genvar i = 0; i < PARTIALS; i++) begin : g_octet
+      assign partial[g][i] = larger(level2[2*i], level2[2*i+1]);
     end
   end
 
   // Stage 2
-  logic                        s2_valid;
-  logic                        s2_kind;
-  logic                        s2_half;
-  logic [6:0]                  s2_slot;
-  logic [1023:0]               s2_data;
-  logic [LANES-1:0]            s2_outlier;
-  logic [7:0][6:0]             s2_index;
-  logic [7:0]                  s2_entry_valid;
-  logic [GROUPS-1:0][7:0][7:0] s2_partial;
+  logic                                      s2_valid;
+  logic                                      s2_kind;
+  logic                                      s2_half;
+  logic [6:0]                                s2_slot;
+  logic [$clog2(SLOTS)-1:0]                  s2_slot_index;
+  lane_t [LANES-1:0]                         s2_lane;
+  logic [PART_GROUPS-1:0][PARTIALS-1:0][7:0] s2_partial;
 
   always_ff @(posedge clk) begin
     if (rst_core) begin
       s2_valid <= 1'b0;
     end else begin
-      s2_valid <= s1_valid;
+      s2_valid <= in_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    s2_kind <= s1_kind;
-    s2_half <= s1_half;
-    s2_slot <= s1_slot;
-    s2_data <= s1_data;
-    s2_outlier <= s1_outlier;
-    s2_index <= s1_index;
-    s2_entry_valid <= s1_entry_valid;
-    s2_partial <= s1_level2;
+    s2_kind <= in_kind;
+    s2_half <= in_half;
+    s2_slot <= in_slot;
+    s2_slot_index <= in_slot_index;
+    s2_lane <= lane;
+    s2_partial <= partial;
   end
 
-  // Group maxima, last three levels. The result is clamped to at least 3, which is the scale
-  // plus 2, so the rounding stage can take the shift of each channel by a single subtraction.
-  logic [GROUPS-1:0][7:0] s2_top;
+  // Group maxima, last two levels. The top is clamped to at least 3, which is the scale plus 2.
+  logic [PART_GROUPS-1:0][7:0] s2_top;
+  logic [PART_GROUPS-1:0][7:0] s2_scale;
 
-  for (genvar g = 0; g < GROUPS; g++) begin : g_level3
-    logic [3:0][7:0] level3;
-    logic [1:0][7:0] level4;
-    logic [7:0]      level5;
+  for (genvar g = 0; g < PART_GROUPS; g++) begin : g_top
+    logic [7:0] top;
 
-    for (genvar i = 0; i < 4; i++) begin : g_pair
-      assign level3[i] = larger(s2_partial[g][2*i], s2_partial[g][2*i+1]);
-    end
-    for (genvar i = 0; i < 2; i++) begin : g_quad
-      assign level4[i] = larger(level3[2*i], level3[2*i+1]);
-    end
-    assign level5 = larger(level4[0], level4[1]);
-    assign s2_top[g] = larger(level5, 8'd3);
+    assign top = larger(larger(s2_partial[g][0], s2_partial[g][1]), larger(s2_partial[g][2], s2_partial[g][3]));
+    assign s2_top[g] = larger(top, 8'd3);
+    assign s2_scale[g] = s2_top[g] - 8'd2;
   end
 
-  // Stage 3
-  logic                   s3_valid;
-  logic                   s3_kind;
-  logic                   s3_half;
-  logic [6:0]             s3_slot;
-  logic [1023:0]          s3_data;
-  logic [LANES-1:0]       s3_outlier;
-  logic [7:0][6:0]        s3_index;
-  logic [7:0]             s3_entry_valid;
-  logic [GROUPS-1:0][7:0] s3_top;
+  // Rounding to INT4. A nonzero code needs a distance of 0 to 3 from the group's top exponent, and
+  // we test that on the upper six bits, with the borrow from the lower two, rather than subtract.
+  logic [LANES-1:0][3:0] s2_code;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_round
+    lane_t      field;
+    logic [7:0] top;
+    logic [1:0] distance;
+    logic       borrow;
+    logic       near;
+    logic [2:0] magnitude;
+    logic [3:0] shift0;
+    logic [2:0] shift1;
+    logic [1:0] shift2;
+    logic       shift3;
+    logic       zero;
+
+    assign field = s2_lane[l];
+    assign top = s2_top[l/GROUP];
+    assign {borrow, distance} = {1'b0, top[1:0]} - {1'b0, field.exponent[1:0]};
+    assign near = borrow ? (top[7:2] == field.exponent[7:2] + 6'd1) : (top[7:2] == field.exponent[7:2]);
+
+    // The value is 1.m shifted left by 2 - distance, rounded half to even
+    assign shift0 = {2'b01, field.mantissa[2:1]} + 4'(field.mantissa[0] && (field.sticky || field.mantissa[1]));
+    assign shift1 = {2'b01, field.mantissa[2]} + 3'(field.mantissa[1] && (field.mantissa[0] || field.sticky || field.mantissa[2]));
+    assign shift2 = 2'b01 + 2'(field.mantissa[2]);
+    assign shift3 = |{field.mantissa, field.sticky};
+
+    always_comb begin
+      case (distance)
+        2'd0: magnitude = shift0[3] ? 3'd7 : shift0[2:0];
+        2'd1: magnitude = shift1;
+        2'd2: magnitude = {1'b0, shift2};
+        default: magnitude = {2'b00, shift3};
+      endcase
+    end
+
+    assign zero = (field.exponent == 8'h00) || !near;
+    assign s2_code[l] = zero ? 4'h0 : (field.sign ? -{1'b0, magnitude} : {1'b0, magnitude});
+  end
+
+  // Collection. The parts after the first of a vector load their own groups of the request. The
+  // first part waits one cycle in the skid register, because the request of the previous vector
+  // can still be waiting for the store when it leaves stage 2.
+  logic                        skid_load;
+  logic                        skid_clk;
+  logic [LANES-1:0][3:0]       skid_code;
+  logic [PART_GROUPS-1:0][7:0] skid_scale;
+  logic                        skid_write;
+
+  assign skid_load = s2_valid && (s2_slot_index == '0);
+
+  kvc_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (test_enable),
+    .gclk        (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_code <= s2_code;
+    skid_scale <= s2_scale;
+  end
 
   always_ff @(posedge clk) begin
     if (rst_core) begin
-      s3_valid <= 1'b0;
+      skid_write <= 1'b0;
     end else begin
-      s3_valid <= s2_valid;
+      skid_write <= skid_load;
     end
   end
 
-  always_ff @(posedge clk) begin
-    s3_kind <= s2_kind;
-    s3_half <= s2_half;
-    s3_slot <= s2_slot;
-    s3_data <= s2_data;
-    s3_outlier <= s2_outlier;
-    s3_index <= s2_index;
-    s3_entry_valid <= s2_entry_valid;
-    s3_top <= s2_top;
+  logic [SLOTS-1:0] field_write;
+
+  for (genvar q = 0; q < SLOTS; q++) begin : g_field_write
+    logic                        field_clk;
+    logic [LANES-1:0][3:0]       code;
+    logic [PART_GROUPS-1:0][7:0] scale;
+
+    if (q == 0) begin : g_first
+      assign field_write[q] = skid_write;
+      assign code = skid_code;
+      assign scale = skid_scale;
+    end else begin : g_later
+      assign field_write[q] = s2_valid && (s2_slot_index == q);
+      assign code = s2_code;
+      assign scale = s2_scale;
+    end
+
+    kvc_clock_gate u_field_gate (
+      .clk         (clk),
+      .enable      (field_write[q]),
+      .test_enable (test_enable),
+      .gclk        (field_clk)
+    );
+
+    logic [LANES-1:0][3:0]       field_code;
+    logic [PART_GROUPS-1:0][7:0] field_scale;
+
+    always_ff @(posedge field_clk) begin
+      field_code <= code;
+      field_scale <= scale;
+    end
+
+    assign wreq_dense[4*LANES*q +: 4*LANES] = field_code;
+    assign wreq_scale[8*PART_GROUPS*q +: 8*PART_GROUPS] = field_scale;
   end
 
-  // Rounding to INT4. The shift below the group's top exponent is at most 3 for a nonzero code.
-  logic [LANES-1:0][3:0] s3_code;
+  // Write request, issued by the last part
+  logic            request_load;
+  logic            request_clk;
+  logic [7:0][6:0] request_index;
 
-  for (genvar l = 0; l < LANES; l++) begin : g_round
-    logic [15:0] value;
-    logic [7:0]  exponent;
-    logic [7:0]  mantissa;
-    logic [7:0]  shift;
-    logic [10:0] aligned;
-    logic        round_bit;
-    logic        sticky;
-    logic [3:0]  rounded;
-    logic [2:0]  magnitude;
-    logic        zero;
-
-    assign value = s3_data[16*l +: 16];
-    assign exponent = effective_exponent(value[14:7]);
-    assign mantissa = {1'b1, value[6:0] | {7{value[14:7] == 8'hFF}}};
-    assign shift = s3_top[l/GROUP] - exponent;
-    assign aligned = {mantissa, 3'b000} >> shift[1:0];
-    assign round_bit = aligned[7];
-    assign sticky = |aligned[6:0];
-    assign rounded = {1'b0, aligned[10:8]} + 4'(round_bit && (sticky || aligned[8]));
-    assign zero = s3_outlier[l] || (exponent == 8'h00) || (shift[7:2] != 6'd0);
-    assign magnitude = rounded[3] ? 3'd7 : rounded[2:0];
-    assign s3_code[l] = zero ? 4'h0 : (value[15] ? -{1'b0, magnitude} : {1'b0, magnitude});
-  end
-
-  // Scales and outlier values
-  logic [GROUPS-1:0][7:0] s3_scale;
-  logic [7:0][15:0]       s3_value;
-
-  for (genvar g = 0; g < GROUPS; g++) begin : g_scale
-    assign s3_scale[g] = s3_top[g] - 8'd2;
-  end
-
-  for (genvar j = 0; j < OUTLIERS; j++) begin : g_value
-    assign s3_value[j] = s3_data[16*s3_index[j][5:0] +: 16];
-  end
-
-  // Beat 0 hold
-  logic                   hold_enable;
-  logic                   hold_clk;
-  logic [255:0]           hold_dense;
-  logic [GROUPS-1:0][7:0] hold_scale;
-  logic [7:0][15:0]       hold_value;
-
-  assign hold_enable = s3_valid && !s3_half;
-
-  kvc_clock_gate u_hold_gate (
-    .clk         (clk),
-    .enable      (hold_enable),
-    .test_enable (test_enable),
-    .gclk        (hold_clk)
-  );
-
-  always_ff @(posedge hold_clk) begin
-    hold_dense <= s3_code;
-    hold_scale <= s3_scale;
-    hold_value <= s3_value;
-  end
-
-  // Write request
-  logic             request_load;
-  logic             request_clk;
-  logic [7:0][15:0] request_value;
-  logic [7:0][6:0]  request_index;
-
-  assign request_load = s3_valid && s3_half;
+  assign request_load = field_write[SLOTS-1];
 
   for (genvar j = 0; j < OUTLIERS; j++) begin : g_request
-    always_comb begin
-      if (!s3_entry_valid[j]) begin
-        request_value[j] = 16'h0000;
-      end else if (s3_index[j][6]) begin
-        request_value[j] = s3_value[j];
-      end else begin
-        request_value[j] = hold_value[j];
-      end
-    end
-
-    assign request_index[j] = s3_entry_valid[j] ? s3_index[j] : 7'd0;
+    assign request_index[j] = held_valid[j] ? held_index[j] : 7'd0;
   end
 
   kvc_clock_gate u_request_gate (
@@ -282,11 +367,9 @@ module kvc_quantizer
   );
 
   always_ff @(posedge request_clk) begin
-    wreq_addr <= {s3_kind, s3_slot};
-    wreq_dense <= {s3_code, hold_dense};
-    wreq_scale <= {s3_scale, hold_scale};
-    wreq_value <= request_value;
-    wreq_index <= {s3_entry_valid, request_index};
+    wreq_addr <= {s2_kind, s2_slot};
+    wreq_value <= value_store;
+    wreq_index <= {held_valid, request_index};
   end
 
   always_ff @(posedge clk) begin
@@ -297,9 +380,9 @@ module kvc_quantizer
     end
   end
 
-  // Vectors come at most every two cycles and the store waits at most one, so a request is
-  // always taken before the next one is loaded. The check starts at the first core reset, since
-  // the flops power up at random. Its flag feeds nothing else and synthesis drops it.
+  // Vectors come at least 2 * PARTS cycles apart and the store waits at most one, so a request is
+  // always taken before any group of the next vector overwrites it. The check starts at the first
+  // core reset, since the flops power up at random. Its flag feeds nothing else and synthesis drops it.
   logic checking = 1'b0;
 
   always_ff @(posedge clk) begin
@@ -309,11 +392,11 @@ module kvc_quantizer
   end
 
   always_ff @(posedge clk) begin
-    if (checking && !rst_core && request_load) begin
+    if (checking && !rst_core && (field_write != '0)) begin
       assert (!wreq_valid || wreq_ready);
     end
   end
 
-  assign busy = (beat_valid && beat_half) || (s1_valid && s1_half) || (s2_valid && s2_half) || (s3_valid && s3_half) || wreq_valid;
+  assign busy = (beat_valid && beat_half) || (in_valid && in_half) || (s2_valid && s2_half) || wreq_valid;
 
 endmodule

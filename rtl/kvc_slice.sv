@@ -99,8 +99,9 @@ module kvc_slice (
   logic          beat_valid;
   logic          beat_kind;
   logic          beat_half;
+  logic          beat_part;
   logic [6:0]    beat_slot;
-  logic [1023:0] beat_data;
+  logic [16*LANES-1:0] beat_data;
   logic          cfg_valid;
   logic          cfg_kind;
   logic [31:0]   cfg_data;
@@ -121,6 +122,7 @@ module kvc_slice (
     .beat_valid      (beat_valid),
     .beat_kind       (beat_kind),
     .beat_half       (beat_half),
+    .beat_part       (beat_part),
     .beat_slot       (beat_slot),
     .beat_data       (beat_data),
     .cfg_valid       (cfg_valid),
@@ -156,6 +158,7 @@ module kvc_slice (
     .beat_valid  (beat_valid),
     .beat_kind   (beat_kind),
     .beat_half   (beat_half),
+    .beat_part   (beat_part),
     .beat_data   (beat_data),
     .decay       (decay),
     .scan_step   (scan_step),
@@ -168,6 +171,7 @@ module kvc_slice (
     .beat_valid    (beat_valid),
     .beat_kind     (beat_kind),
     .beat_half     (beat_half),
+    .beat_part     (beat_part),
     .scan_step     (scan_step),
     .scan_stat     (scan_stat),
     .outlier_count (outlier_count),
@@ -193,6 +197,7 @@ module kvc_slice (
     .beat_valid  (beat_valid),
     .beat_kind   (beat_kind),
     .beat_half   (beat_half),
+    .beat_part   (beat_part),
     .beat_slot   (beat_slot),
     .beat_data   (beat_data),
     .mask_index  (mask_index),
@@ -249,16 +254,17 @@ module kvc_slice (
   );
 
   // Read pipeline, merge and egress
-  logic          advance;
-  logic          credit_return;
-  logic          deq_valid;
-  logic          deq_beat;
-  logic [1023:0] deq_data;
-  logic [127:0]  deq_value;
-  logic [63:0]   deq_index;
-  logic          merged_valid;
-  logic          merged_beat;
-  logic [1023:0] merged_data;
+  logic                advance;
+  logic                deq_valid;
+  logic                deq_beat;
+  logic                deq_part;
+  logic [16*LANES-1:0] deq_data;
+  logic [127:0]        deq_value;
+  logic [63:0]         deq_index;
+  logic                merged_valid;
+  logic                merged_beat;
+  logic                merged_part;
+  logic [16*LANES-1:0] merged_data;
 
   kvc_read_pipe u_read_pipe (
     .clk           (clk),
@@ -280,9 +286,9 @@ module kvc_slice (
     .rdata_value   (rdata_value),
     .rdata_index   (rdata_index),
     .advance       (advance),
-    .credit_return (credit_return),
     .deq_valid     (deq_valid),
     .deq_beat      (deq_beat),
+    .deq_part      (deq_part),
     .deq_data      (deq_data),
     .deq_value     (deq_value),
     .deq_index     (deq_index)
@@ -291,14 +297,17 @@ module kvc_slice (
   kvc_outlier_merge u_outlier_merge (
     .clk          (clk),
     .rst_core     (rst_core),
+    .test_enable  (scan_en),
     .advance      (advance),
     .deq_valid    (deq_valid),
     .deq_beat     (deq_beat),
+    .deq_part     (deq_part),
     .deq_data     (deq_data),
     .deq_value    (deq_value),
     .deq_index    (deq_index),
     .merged_valid (merged_valid),
     .merged_beat  (merged_beat),
+    .merged_part  (merged_part),
     .merged_data  (merged_data)
   );
 
@@ -306,11 +315,12 @@ module kvc_slice (
     .clk           (clk),
     .rst_ready     (rst_ready),
     .rst_core      (rst_core),
+    .test_enable   (scan_en),
     .merged_valid  (merged_valid),
     .merged_beat   (merged_beat),
+    .merged_part   (merged_part),
     .merged_data   (merged_data),
     .advance       (advance),
-    .credit_return (credit_return),
     .rd_valid      (rd_valid),
     .rd_ready      (rd_ready),
     .rd_data       (rd_data),

@@ -1,47 +1,49 @@
 // Write port: ready, port register, beat pairing and protocol-error flags.
 // A beat 0 is always passed on and becomes pending; a beat 1 is passed on only when it matches
-// the pending beat 0 in slot and kind. Pairing is decided from the incoming beat in the cycle it
-// is accepted, so beat_valid and cfg_valid come straight from flops in the following cycle.
-module kvc_write_ingress (
-  input  logic          clk,
-  input  logic          rst_ready,
-  input  logic          rst_core,
+// the pending beat 0 in slot and kind. The port register hands a beat on in PARTS cycles of LANES
+// channels each, and wr_ready stays low while the later parts are out, so the port takes a beat
+// at most every PARTS cycles.
+module kvc_write_ingress
+  import kvc_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_ready,
+  input  logic                  rst_core,
 
   // Write port
-  input  logic          wr_valid,
-  output logic          wr_ready,
-  input  logic [1023:0] wr_data,
-  input  logic [6:0]    wr_slot,
-  input  logic          wr_kind,
-  input  logic          wr_beat,
-  input  logic          wr_cfg,
+  input  logic                  wr_valid,
+  output logic                  wr_ready,
+  input  logic [1023:0]         wr_data,
+  input  logic [6:0]            wr_slot,
+  input  logic                  wr_kind,
+  input  logic                  wr_beat,
+  input  logic                  wr_cfg,
 
   // BIST holds the port
-  input  logic          hold,
+  input  logic                  hold,
 
-  // Data beat
-  output logic          beat_valid,
-  output logic          beat_kind,
-  output logic          beat_half,
-  output logic [6:0]    beat_slot,
-  output logic [1023:0] beat_data,
+  // Data beat, one part a cycle
+  output logic                  beat_valid,
+  output logic                  beat_kind,
+  output logic                  beat_half,
+  output logic                  beat_part,
+  output logic [6:0]            beat_slot,
+  output logic [16*LANES-1:0]   beat_data,
 
   // Configuration packet
-  output logic          cfg_valid,
-  output logic          cfg_kind,
-  output logic [31:0]   cfg_data,
+  output logic                  cfg_valid,
+  output logic                  cfg_kind,
+  output logic [31:0]           cfg_data,
 
   // Sticky flags: configuration between beats, orphan beat 0, lone beat 1
-  output logic [2:0]    protocol_errors
+  output logic [2:0]            protocol_errors
 );
 
-  // Ready
-  always_ff @(posedge clk) begin
-    if (rst_ready) begin
-      wr_ready <= 1'b0;
-    end else begin
-      wr_ready <= !hold;
-    end
+  localparam int PARTS = CHANNELS / 2 / LANES;
+  localparam int PART_BITS = 16 * LANES;
+
+  if (PARTS != 1 && PARTS != 2) begin : g_lanes_check
+    $error("LANES must be 32 or 64");
   end
 
   // Decode of the incoming transfer
@@ -68,6 +70,15 @@ module kvc_write_ingress (
   assign orphan_beat0 = data_beat && pending_valid && (!wr_beat || !match);
   assign cfg_between = config_packet && pending_valid;
 
+  // Ready. With two parts a beat, every transfer closes the port for the next cycle.
+  always_ff @(posedge clk) begin
+    if (rst_ready) begin
+      wr_ready <= 1'b0;
+    end else begin
+      wr_ready <= !hold && !((PARTS > 1) && transfer);
+    end
+  end
+
   // Pending beat 0. BIST leaves it alone, so its beat 1 is taken after the run.
   always_ff @(posedge clk) begin
     if (rst_core) begin
@@ -84,36 +95,62 @@ module kvc_write_ingress (
     end
   end
 
-  // Port register
-  logic          port_kind;
-  logic          port_beat;
-  logic [6:0]    port_slot;
-  logic [1023:0] port_data;
+  // Port register. The first part is taken from the port and the second from the rest register,
+  // which loads every cycle and is read only in the cycle after a transfer.
+  logic                 first_part;
+  logic [PART_BITS-1:0] part_data;
+  logic                 port_kind;
+  logic                 port_beat;
+  logic [6:0]           port_slot;
+
+  if (PARTS > 1) begin : g_two_parts
+    logic [PART_BITS-1:0] rest_data;
+
+    always_ff @(posedge clk) begin
+      first_part <= transfer;
+      rest_data <= wr_data[1023 -: PART_BITS];
+    end
+
+    always_ff @(posedge clk) begin
+      if (first_part) begin
+        part_data <= rest_data;
+      end else begin
+        part_data <= wr_data[PART_BITS-1:0];
+      end
+    end
+  end else begin : g_one_part
+    assign first_part = 1'b0;
+
+    always_ff @(posedge clk) begin
+      part_data <= wr_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!first_part) begin
+      port_kind <= wr_kind;
+      port_beat <= wr_beat;
+      port_slot <= wr_slot;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst_core) begin
       beat_valid <= 1'b0;
       cfg_valid <= 1'b0;
     end else begin
-      beat_valid <= accept;
+      beat_valid <= accept || (beat_valid && first_part);
       cfg_valid <= config_packet;
     end
   end
 
-  // The data register loads every cycle because only the valid bits qualify it.
-  always_ff @(posedge clk) begin
-    port_kind <= wr_kind;
-    port_beat <= wr_beat;
-    port_slot <= wr_slot;
-    port_data <= wr_data;
-  end
-
   assign beat_kind = port_kind;
   assign beat_half = port_beat;
+  assign beat_part = (PARTS > 1) && !first_part;
   assign beat_slot = port_slot;
-  assign beat_data = port_data;
+  assign beat_data = part_data;
   assign cfg_kind = port_kind;
-  assign cfg_data = port_data[31:0];
+  assign cfg_data = part_data[31:0];
 
   // Protocol errors
   always_ff @(posedge clk) begin
