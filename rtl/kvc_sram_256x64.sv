@@ -1,0 +1,89 @@
+// fakeram_256x64 with its read capture register and BIST collar
+module kvc_sram_256x64 (
+  input  logic        clk,
+  input  logic        rst_core,
+
+  // Functional access
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata,
+
+  // BIST
+  input  logic        bist_active,
+  input  logic        bist_enable,
+  input  logic        bist_write,
+  input  logic [7:0]  bist_addr,
+  input  logic [1:0]  bist_background,
+  input  logic        bist_invert,
+  input  logic        bist_check,
+  output logic        bist_fail
+);
+
+  localparam int WIDTH = 64;
+
+  // Background word, repeating every four bits
+  function automatic logic [3:0] pattern(input logic [1:0] background, input logic invert, input logic odd_address);
+    logic [3:0] base;
+    case (background)
+      2'd0: base = 4'b0000;
+      2'd1: base = 4'b1010;
+      2'd2: base = 4'b1100;
+      default: base = odd_address ? 4'b0101 : 4'b1010;
+    endcase
+    return base ^ {4{invert}};
+  endfunction
+
+  // Macro pins
+  logic        macro_ce;
+  logic        macro_we;
+  logic [7:0]  macro_addr;
+  logic [63:0] macro_wd;
+  logic [63:0] macro_rd;
+  logic [3:0]  bist_word;
+
+  assign bist_word = pattern(bist_background, bist_invert, bist_addr[0]);
+  assign macro_ce = bist_active ? bist_enable : ce;
+  assign macro_we = bist_active ? bist_write : we;
+  assign macro_addr = bist_active ? bist_addr : addr;
+  assign macro_wd = bist_active ? {(WIDTH / 4){bist_word}} : wdata;
+
+  fakeram_256x64 u_macro (
+    .rd_out  (macro_rd),
+    .addr_in (macro_addr),
+    .we_in   (macro_we),
+    .wd_in   (macro_wd),
+    .clk     (clk),
+    .ce_in   (macro_ce)
+  );
+
+  // Capture register. It loads every cycle and nothing sits between rd_out and its D pins.
+  always_ff @(posedge clk) begin
+    rdata <= macro_rd;
+  end
+
+  // Compare, two cycles behind the read, against the background word registered on the way
+  logic        check_1;
+  logic        check_2;
+  logic [3:0]  expected_1;
+  logic [3:0]  expected_2;
+
+  always_ff @(posedge clk) begin
+    expected_1 <= bist_word;
+    expected_2 <= expected_1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      check_1 <= 1'b0;
+      check_2 <= 1'b0;
+      bist_fail <= 1'b0;
+    end else begin
+      check_1 <= bist_check;
+      check_2 <= check_1;
+      bist_fail <= check_2 && (rdata != {(WIDTH / 4){expected_2}});
+    end
+  end
+
+endmodule
