@@ -22,7 +22,8 @@ First review
        cycles, so about 140 vectors per 1,000 cycles were read against 500.
      - blocks a requirement
      - A four-row buffer after the capture registers and a credit pool that covers the loop.
-     - ``workload`` (read figure at least 495), ``random`` (back-pressure)
+     - ``workload`` (read figure: 250 at the 32 lanes chosen, one vector per four cycles),
+       ``random`` (back-pressure)
    * - Every USER_BIST scan ends in Update-DR, so reading a pass result started a second run
        and wiped every stored row.
      - breaks function

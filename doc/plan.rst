@@ -100,9 +100,13 @@ Units and pipelines
    * - ``kvc_reset_sync``, ``kvc_sync``, ``kvc_clock_gate``
      - reset synchronizer, two-flop synchronizer, ICG wrapper
 
-``LANES`` is 64: the datapath handles one 64-channel beat per cycle, so each port moves one
-vector every two cycles. The specification's throughput goal (at least 495 vectors per 1,000
-cycles on each port) can only be met with 64 lanes, because 32 lanes would halve it.
+``LANES`` sets how many channels the datapath handles per cycle. The plan was 64, which moves
+one vector every two cycles on each port. The first synthesis of the whole slice at 64 lanes
+counted 83,011 cells against the planned 50,000 (the count by unit is in the runs record), so
+``LANES`` is 32, which the requirements accept after trial synthesis with the throughput
+halved: each port moves one vector every four cycles, 250 vectors per 1,000 cycles. The
+specification's locked throughput goals of 495 were written for 64 lanes and stay open in
+the pending list with that reason.
 
 Write pipeline
 --------------
@@ -127,7 +131,14 @@ vector, against the specification's limit of 12.
 The captured row (512 INT4, 32 scale, 128 value and 64 index bits) goes into a four-row
 buffer. After it, the dequantizer, the index decode into one-hot lane selects, the merge and
 the output stage hold on the skid buffer's registered ready, and ``rd_ready`` drives only the
-skid buffer. A credit counter admits a request only when the row buffer has room.
+skid buffer. The egress assembles two 32-lane parts into each 1024-bit beat.
+
+A request takes a row when it is accepted and waits in a four-entry queue, one entry per row,
+so ``rd_req_ready`` is simply "a row is free". The row's loop is as follows. A request accepted
+in cycle R reads the low half in L = R+1 or R+2 and the high half in L+1, the row is readable
+from L+3, and its four 32-lane parts leave the buffer in L+3 to L+6. The row is offered again
+one cycle later, so the loop is 8 or 9 cycles. At one request every four cycles that needs
+three rows, and the fourth is a spare for requests that arrive on a phase-1 cycle.
 
 Selection rule
 --------------
