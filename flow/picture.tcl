@@ -1,0 +1,29 @@
+# Layout picture from a DEF, for the README and the run records
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $::env(ASAP7_USE_VT) {
+    read_lef $platform/lef/asap7sc7p5t_28_[string range $vt 0 end-2]_1x_220121a.lef
+}
+foreach sram {fakeram_256x64 fakeram_256x128 fakeram7_256x32} {
+    read_lef $platform/lef/$sram.lef
+}
+read_def $::env(PICTURE_DEF)
+
+# The display controls work only with the GUI up, so the drawing runs inside it, unseen.
+# Supply straps above M7 would hide everything, so only M1 to M7 are drawn.
+proc draw_picture {} {
+    foreach layer {M8 M9 V7 V8 V9 Pad} {
+        gui::set_display_controls "Layers/$layer" visible false
+    }
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Misc/Instances/Names" visible true
+    gui::set_display_controls "Misc/Regions" visible true
+    save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+}
+gui::show draw_picture false
