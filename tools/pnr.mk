@@ -1,0 +1,80 @@
+# Place and route of kvc_slice with laypnr. The stage scripts in flow/ are plain OpenROAD Tcl,
+# and only the command lines here are laypnr's. Layouts pass between stages as DEF.
+
+.DELETE_ON_ERROR:
+
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+PNR_THREADS ?= 8
+PNR_DIR ?= build/pnr
+PNR_NETLIST ?= build/synth/kvc_slice.v
+PNR_SDC ?= constraints/func.sdc
+
+PNR_RESULTS := $(PNR_DIR)/results
+PNR_REPORTS := $(PNR_DIR)/reports
+PNR_LOGS := $(PNR_DIR)/logs
+PNR_ENV := RESULTS_DIR=$(PNR_RESULTS) REPORTS_DIR=$(PNR_REPORTS) SDC_FILE=$(PNR_SDC) \
+	SYNTH_NETLIST_FILES=$(PNR_NETLIST)
+PNR_COMMON := flow/settings.tcl flow/setup.tcl flow/queries.tcl $(PNR_SDC) \
+	$(filter-out $(PNR_SDC),$(wildcard constraints/*.sdc))
+
+# laypnr on flow/STAGE.tcl, with its log
+define pnr_run
+	@mkdir -p $(PNR_RESULTS) $(PNR_REPORTS) $(PNR_LOGS)
+	$(PNR_ENV) $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit -log $(PNR_LOGS)/$(1).log flow/$(1).tcl
+endef
+
+# A scan stage: laypnr sources flow/HOOK.tcl on the layout of stage FROM and saves stage TO.
+# While the hook is not written, the layout passes on unchanged.
+define pnr_hook
+	@mkdir -p $(PNR_RESULTS) $(PNR_REPORTS) $(PNR_LOGS)
+	if [ -f flow/$(1).tcl ]; then \
+		$(PNR_ENV) HOOK=$(1) HOOK_FROM=$(2) HOOK_TO=$(3) $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit \
+			-log $(PNR_LOGS)/$(1).log flow/hook.tcl; \
+	else \
+		echo "no flow/$(1).tcl: layout passed on" > $(PNR_LOGS)/$(1).log; cp $< $@; \
+	fi
+endef
+
+$(PNR_RESULTS)/1_floorplan.def: $(PNR_NETLIST) $(PNR_COMMON) flow/floorplan.tcl flow/pins.tcl
+	$(call pnr_run,floorplan)
+
+$(PNR_RESULTS)/2_scan_swap.def: $(PNR_RESULTS)/1_floorplan.def $(PNR_COMMON) flow/hook.tcl $(wildcard flow/scan_swap.tcl)
+	$(call pnr_hook,scan_swap,1_floorplan,2_scan_swap)
+
+$(PNR_RESULTS)/3_pdn.def: $(PNR_RESULTS)/2_scan_swap.def $(PNR_COMMON) flow/pdn.tcl signoff/kvc_slice.limits.toml
+	$(call pnr_run,pdn)
+
+$(PNR_RESULTS)/power_sources.toml: $(PNR_RESULTS)/3_pdn.def
+
+$(PNR_RESULTS)/4_1_global.def: $(PNR_RESULTS)/3_pdn.def $(PNR_COMMON) flow/global_place.tcl flow/pins.tcl
+	$(call pnr_run,global_place)
+
+$(PNR_RESULTS)/4_2_scan_stitch.def: $(PNR_RESULTS)/4_1_global.def $(PNR_COMMON) flow/hook.tcl $(wildcard flow/scan_stitch.tcl)
+	$(call pnr_hook,scan_stitch,4_1_global,4_2_scan_stitch)
+
+$(PNR_RESULTS)/4_3_place.def: $(PNR_RESULTS)/4_2_scan_stitch.def $(PNR_COMMON) flow/place.tcl flow/placed_checks.tcl
+	$(call pnr_run,place)
+
+PLACED_DEF := $(PNR_RESULTS)/4_3_place.def
+
+# The placed checks alone, on any DEF: $(call placed_check_command,DEF,REPORT_DIR)
+placed_check_command = CHECK_DEF=$(1) RESULTS_DIR=$(2) REPORTS_DIR=$(2) SDC_FILE=$(PNR_SDC) \
+	$(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit flow/placed_checks.tcl
+
+# The layout's own check of floorplan and scan targets
+$(PNR_REPORTS)/check_floorplan.rpt: $(PNR_RESULTS)/4_3_place.def scripts/check_floorplan.tcl flow/settings.tcl flow/queries.tcl
+	CHECK_DEF=$< CHECK_REPORT=$@.part timeout 600 $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+	mv $@.part $@
+
+# Picture of the placed layout, drawn by openroad since the router draws none
+$(PNR_DIR)/kvc_slice_placed.png: $(PNR_RESULTS)/4_3_place.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
+		timeout 600 $(OPENROAD) -no_splash -exit flow/picture.tcl
+
+.PHONY: floorplan pdn place floorplan-check layout-picture
+floorplan: $(PNR_RESULTS)/1_floorplan.def
+pdn: $(PNR_RESULTS)/3_pdn.def
+place: $(PNR_RESULTS)/4_3_place.def
+floorplan-check: $(PNR_REPORTS)/check_floorplan.rpt
+layout-picture: $(PNR_DIR)/kvc_slice_placed.png
