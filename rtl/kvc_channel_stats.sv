@@ -32,7 +32,6 @@ module kvc_channel_stats
 
   // Banks by kind, then by half and part
   logic [1:0][BANKS-1:0][LANES-1:0][STAT_BITS-1:0] stat;
-  logic [BANKS-1:0][LANES-1:0][STAT_BITS-1:0] kind_stat;
   logic [LANES-1:0][STAT_BITS-1:0] updated;
   logic [STAT_BITS-1:0] beat_decay;
   logic [$clog2(BANKS)-1:0] bank;
@@ -43,9 +42,21 @@ module kvc_channel_stats
     assign bank = beat_half;
   end
 
-  // The lanes and the scan share the kind select
-  assign kind_stat = stat[beat_kind];
   assign beat_decay = decay[beat_kind];
+
+  // Both reads are written as AND-OR over one-hot selects, which synthesis builds in fewer cells
+  // than the equivalent mux trees.
+  logic [1:0][BANKS-1:0]      bank_select;
+  logic [1:0][CHANNELS/2-1:0] pair_select;
+
+  for (genvar k = 0; k < 2; k++) begin : g_select
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      assign bank_select[k][b] = (beat_kind == 1'(k)) && (bank == b);
+    end
+    for (genvar p = 0; p < CHANNELS / 2; p++) begin : g_pair
+      assign pair_select[k][p] = (beat_kind == 1'(k)) && (scan_step == 6'(p));
+    end
+  end
 
   // Update lanes
   for (genvar l = 0; l < LANES; l++) begin : g_lane
@@ -62,7 +73,15 @@ module kvc_channel_stats
     logic        keep;
 
     assign exponent = beat_data[16*l+14 -: 8];
-    assign current = kind_stat[bank][l];
+
+    always_comb begin
+      current = '0;
+      for (int k = 0; k < 2; k++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          current = current | (stat[k][b][l] & {STAT_BITS{bank_select[k][b]}});
+        end
+      end
+    end
 
     always_comb begin
       if (exponent == 8'h00) begin
@@ -119,9 +138,17 @@ module kvc_channel_stats
   end
 
   // Scan read: channels 2s and 2s+1 of the beat's kind
-  logic [CHANNELS/2-1:0][1:0][STAT_BITS-1:0] pairs;
+  logic [1:0][CHANNELS/2-1:0][1:0][STAT_BITS-1:0] pairs;
 
-  assign pairs = kind_stat;
-  assign scan_stat = pairs[scan_step];
+  assign pairs = stat;
+
+  always_comb begin
+    scan_stat = '0;
+    for (int k = 0; k < 2; k++) begin
+      for (int p = 0; p < CHANNELS / 2; p++) begin
+        scan_stat = scan_stat | (pairs[k][p] & {2*STAT_BITS{pair_select[k][p]}});
+      end
+    end
+  end
 
 endmodule

@@ -8,6 +8,7 @@ module kvc_outlier_select
 (
   input  logic                 clk,
   input  logic                 rst_core,
+  input  logic                 test_enable,
 
   // Data beat, one part a cycle
   input  logic                 beat_valid,
@@ -22,7 +23,7 @@ module kvc_outlier_select
   // Configuration
   input  logic [1:0][3:0]      outlier_count,
 
-  // Masks
+  // Masks as they stand after this cycle
   output logic [1:0][7:0][6:0] mask_index,
   output logic [1:0][7:0]      mask_valid
 );
@@ -225,18 +226,33 @@ module kvc_outlier_select
     assign insert = candidate_valid && (candidate_kind == 1'(k));
     assign install = insert && last;
 
-    always_ff @(posedge clk) begin
-      if (insert) begin
-        list_stat[k] <= new_stat;
-        list_channel[k] <= new_channel;
-        list_valid[k] <= new_valid;
-      end
+    logic list_clk;
+    logic mask_clk;
+
+    kvc_clock_gate u_list_gate (
+      .clk         (clk),
+      .enable      (insert),
+      .test_enable (test_enable),
+      .gclk        (list_clk)
+    );
+
+    always_ff @(posedge list_clk) begin
+      list_stat[k] <= new_stat;
+      list_channel[k] <= new_channel;
+      list_valid[k] <= new_valid;
     end
 
-    always_ff @(posedge clk) begin
-      if (install) begin
-        mask_index[k] <= new_channel;
-      end
+    kvc_clock_gate u_mask_gate (
+      .clk         (clk),
+      .enable      (install),
+      .test_enable (test_enable),
+      .gclk        (mask_clk)
+    );
+
+    logic [7:0][6:0] mask_channel;
+
+    always_ff @(posedge mask_clk) begin
+      mask_channel <= new_channel;
     end
 
     always_ff @(posedge clk) begin
@@ -247,9 +263,12 @@ module kvc_outlier_select
       end
     end
 
-    // Entries in force under the current count
+    // The quantizer takes its snapshot in the cycle before it needs it, so a mask installed at the
+    // end of this cycle is passed on at once.
+    assign mask_index[k] = install ? new_channel : mask_channel;
+
     for (genvar j = 0; j < OUTLIERS; j++) begin : g_valid
-      assign mask_valid[k][j] = installed && (outlier_count[k] > 4'(j));
+      assign mask_valid[k][j] = (installed || install) && (outlier_count[k] > 4'(j));
     end
   end
 

@@ -19,7 +19,11 @@ module kvc_quantizer
   input  logic [6:0]           beat_slot,
   input  logic [16*LANES-1:0]  beat_data,
 
-  // Masks
+  // A beat 0 is accepted at the port
+  input  logic                 beat0_accept,
+  input  logic                 beat0_kind,
+
+  // Masks as they stand after this cycle
   input  logic [1:0][7:0][6:0] mask_index,
   input  logic [1:0][7:0]      mask_valid,
 
@@ -37,7 +41,7 @@ module kvc_quantizer
 );
 
   localparam int PARTS = CHANNELS / 2 / LANES;
-  localparam int SLOTS = 2 * PARTS;
+  localparam int POSITIONS = 2 * PARTS;
   localparam int GROUP = 32;
   localparam int PART_GROUPS = LANES / GROUP;
   localparam int LANE_BITS = $clog2(LANES);
@@ -52,9 +56,9 @@ module kvc_quantizer
     return {biased[7:1], biased[0] && (biased != 8'hFF)};
   endfunction
 
-  // With one part a beat, beats come every cycle and a mask installed by the step of one beat is
-  // written a cycle after the next beat 0 reaches the port register. We take the beat one stage
-  // later in that case, so that beat 0 still sees the new mask.
+  // With one part a beat, beats come every cycle, and the mask installed by the step of one beat
+  // is written while the next beat 0 is in the port register. The beat then goes through one more
+  // register, and its snapshot is taken in the port register cycle, so that it sees the new mask.
   logic                in_valid;
   logic                in_kind;
   logic                in_half;
@@ -88,44 +92,57 @@ module kvc_quantizer
     assign in_part = 1'b0;
   end
 
-  // Place of the part in its vector: 0 is the first part of beat 0
-  logic [$clog2(SLOTS)-1:0] in_slot_index;
+  // Position of the part in its vector: 0 is the first part of beat 0
+  logic [$clog2(POSITIONS)-1:0] in_position;
 
   if (PARTS > 1) begin : g_index_two
-    assign in_slot_index = {in_half, in_part};
+    assign in_position = {in_half, in_part};
   end else begin : g_index_one
-    assign in_slot_index = in_half;
+    assign in_position = in_half;
   end
 
-  // Mask snapshot: the first part of a beat 0 takes its kind's mask, later parts the held one
-  logic            taking;
-  logic [7:0][6:0] held_index;
-  logic [7:0]      held_valid;
+  // Mask snapshot, taken in the cycle before the first part of a beat 0 reaches stage 1, so that
+  // stage 1 decodes the outliers straight from flops
+  logic            snapshot_load;
+  logic            snapshot_kind;
+  logic            held_clk;
   logic [7:0][6:0] entry_index;
   logic [7:0]      entry_valid;
 
-  assign taking = in_valid && (in_slot_index == '0);
-  assign entry_index = taking ? mask_index[in_kind] : held_index;
-  assign entry_valid = taking ? mask_valid[in_kind] : held_valid;
+  if (PARTS > 1) begin : g_snapshot_accept
+    assign snapshot_load = beat0_accept;
+    assign snapshot_kind = beat0_kind;
+  end else begin : g_snapshot_port
+    assign snapshot_load = beat_valid && !beat_half;
+    assign snapshot_kind = beat_kind;
+  end
 
-  always_ff @(posedge clk) begin
-    if (taking) begin
-      held_index <= entry_index;
-      held_valid <= entry_valid;
-    end
+  kvc_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (snapshot_load),
+    .test_enable (test_enable),
+    .gclk        (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    entry_index <= mask_index[snapshot_kind];
+    entry_valid <= mask_valid[snapshot_kind];
   end
 
   // Outlier flags and values. An entry hits one lane when its channel lies in this part.
+  logic                    vector_first;
   logic [7:0]              entry_here;
   logic [7:0][LANES-1:0]   entry_hit;
   logic [7:0][15:0]        entry_value;
   logic [LANES-1:0][7:0]   lane_hit;
   logic [LANES-1:0]        outlier;
 
+  assign vector_first = in_valid && (in_position == '0);
+
   for (genvar j = 0; j < OUTLIERS; j++) begin : g_entry
     logic [15:0] value;
 
-    assign entry_here[j] = entry_valid[j] && (entry_index[j][6:LANE_BITS] == in_slot_index);
+    assign entry_here[j] = entry_valid[j] && (entry_index[j][6:LANE_BITS] == in_position);
 
     for (genvar l = 0; l < LANES; l++) begin : g_lane
       assign entry_hit[j][l] = entry_here[j] && (entry_index[j][LANE_BITS-1:0] == LANE_BITS'(l));
@@ -151,10 +168,17 @@ module kvc_quantizer
   logic [7:0][15:0] value_store;
 
   for (genvar j = 0; j < OUTLIERS; j++) begin : g_store
-    always_ff @(posedge clk) begin
-      if (in_valid && (entry_here[j] || taking)) begin
-        value_store[j] <= entry_value[j];
-      end
+    logic store_clk;
+
+    kvc_clock_gate u_store_gate (
+      .clk         (clk),
+      .enable      (in_valid && (entry_here[j] || vector_first)),
+      .test_enable (test_enable),
+      .gclk        (store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
+      value_store[j] <= entry_value[j];
     end
   end
 
@@ -168,7 +192,7 @@ module kvc_quantizer
   } lane_t;
 
   lane_t [LANES-1:0]     lane;
-  logic [LANES-1:0][7:0] flagged;
+  logic [LANES-1:0][7:0] exponent;
 
   for (genvar l = 0; l < LANES; l++) begin : g_field
     logic [15:0] value;
@@ -176,15 +200,16 @@ module kvc_quantizer
 
     assign value = in_data[16*l +: 16];
     assign mantissa = value[6:0] | {7{value[14:7] == 8'hFF}};
-    assign flagged[l] = outlier[l] ? 8'h00 : effective_exponent(value[14:7]);
+    assign exponent[l] = effective_exponent(value[14:7]);
 
     assign lane[l].sign = value[15];
-    assign lane[l].exponent = flagged[l];
+    assign lane[l].exponent = outlier[l] ? 8'h00 : exponent[l];
     assign lane[l].mantissa = mantissa[6:4];
     assign lane[l].sticky = |mantissa[3:0];
   end
 
-  // Group maxima, first three levels
+  // Group maxima, first three levels. The first level compares the exponents while the outlier
+  // flags are still being formed and applies the flags after the compare, to keep stage 1 short.
   logic [PART_GROUPS-1:0][PARTIALS-1:0][7:0] partial;
 
   for (genvar g = 0; g < PART_GROUPS; g++) begin : g_level
@@ -192,7 +217,16 @@ module kvc_quantizer
     logic [7:0][7:0]  level2;
 
     for (genvar i = 0; i < 16; i++) begin : g_pair
-      assign level1[i] = larger(flagged[GROUP*g+2*i], flagged[GROUP*g+2*i+1]);
+      localparam int A = GROUP * g + 2 * i;
+      localparam int B = A + 1;
+      logic first_larger;
+      logic take_first;
+      logic take_second;
+
+      assign first_larger = exponent[A] >= exponent[B];
+      assign take_first = !outlier[A] && (outlier[B] || first_larger);
+      assign take_second = !outlier[B] && (outlier[A] || !first_larger);
+      assign level1[i] = (exponent[A] & {8{take_first}}) | (exponent[B] & {8{take_second}});
     end
     for (genvar i = 0; i < 8; i++) begin : g_quad
       assign level2[i] = larger(level1[2*i], level1[2*i+1]);
@@ -207,9 +241,11 @@ module kvc_quantizer
   logic                                      s2_kind;
   logic                                      s2_half;
   logic [6:0]                                s2_slot;
-  logic [$clog2(SLOTS)-1:0]                  s2_slot_index;
+  logic [$clog2(POSITIONS)-1:0]              s2_position;
   lane_t [LANES-1:0]                         s2_lane;
   logic [PART_GROUPS-1:0][PARTIALS-1:0][7:0] s2_partial;
+  logic [7:0][6:0]                           s2_index;
+  logic [7:0]                                s2_entry_valid;
 
   always_ff @(posedge clk) begin
     if (rst_core) begin
@@ -223,9 +259,11 @@ module kvc_quantizer
     s2_kind <= in_kind;
     s2_half <= in_half;
     s2_slot <= in_slot;
-    s2_slot_index <= in_slot_index;
+    s2_position <= in_position;
     s2_lane <= lane;
     s2_partial <= partial;
+    s2_index <= entry_index;
+    s2_entry_valid <= entry_valid;
   end
 
   // Group maxima, last two levels. The top is clamped to at least 3, which is the scale plus 2.
@@ -290,7 +328,7 @@ module kvc_quantizer
   logic [PART_GROUPS-1:0][7:0] skid_scale;
   logic                        skid_write;
 
-  assign skid_load = s2_valid && (s2_slot_index == '0);
+  assign skid_load = s2_valid && (s2_position == '0);
 
   kvc_clock_gate u_skid_gate (
     .clk         (clk),
@@ -312,9 +350,9 @@ module kvc_quantizer
     end
   end
 
-  logic [SLOTS-1:0] field_write;
+  logic [POSITIONS-1:0] field_write;
 
-  for (genvar q = 0; q < SLOTS; q++) begin : g_field_write
+  for (genvar q = 0; q < POSITIONS; q++) begin : g_field_write
     logic                        field_clk;
     logic [LANES-1:0][3:0]       code;
     logic [PART_GROUPS-1:0][7:0] scale;
@@ -324,7 +362,7 @@ module kvc_quantizer
       assign code = skid_code;
       assign scale = skid_scale;
     end else begin : g_later
-      assign field_write[q] = s2_valid && (s2_slot_index == q);
+      assign field_write[q] = s2_valid && (s2_position == q);
       assign code = s2_code;
       assign scale = s2_scale;
     end
@@ -353,10 +391,10 @@ module kvc_quantizer
   logic            request_clk;
   logic [7:0][6:0] request_index;
 
-  assign request_load = field_write[SLOTS-1];
+  assign request_load = field_write[POSITIONS-1];
 
   for (genvar j = 0; j < OUTLIERS; j++) begin : g_request
-    assign request_index[j] = held_valid[j] ? held_index[j] : 7'd0;
+    assign request_index[j] = s2_entry_valid[j] ? s2_index[j] : 7'd0;
   end
 
   kvc_clock_gate u_request_gate (
@@ -369,7 +407,7 @@ module kvc_quantizer
   always_ff @(posedge request_clk) begin
     wreq_addr <= {s2_kind, s2_slot};
     wreq_value <= value_store;
-    wreq_index <= {held_valid, request_index};
+    wreq_index <= {s2_entry_valid, request_index};
   end
 
   always_ff @(posedge clk) begin

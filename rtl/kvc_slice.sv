@@ -96,16 +96,18 @@ module kvc_slice (
   logic [2:0]  result_element;
 
   // Write ingress
-  logic          beat_valid;
-  logic          beat_kind;
-  logic          beat_half;
-  logic          beat_part;
-  logic [6:0]    beat_slot;
+  logic                beat_valid;
+  logic                beat_kind;
+  logic                beat_half;
+  logic                beat_part;
+  logic [6:0]          beat_slot;
   logic [16*LANES-1:0] beat_data;
-  logic          cfg_valid;
-  logic          cfg_kind;
-  logic [31:0]   cfg_data;
-  logic [2:0]    protocol_errors;
+  logic                beat0_accept;
+  logic                beat0_kind;
+  logic                cfg_valid;
+  logic                cfg_kind;
+  logic [31:0]         cfg_data;
+  logic [2:0]          protocol_errors;
 
   kvc_write_ingress u_write_ingress (
     .clk             (clk),
@@ -125,6 +127,8 @@ module kvc_slice (
     .beat_part       (beat_part),
     .beat_slot       (beat_slot),
     .beat_data       (beat_data),
+    .beat0_accept    (beat0_accept),
+    .beat0_kind      (beat0_kind),
     .cfg_valid       (cfg_valid),
     .cfg_kind        (cfg_kind),
     .cfg_data        (cfg_data),
@@ -168,6 +172,7 @@ module kvc_slice (
   kvc_outlier_select u_outlier_select (
     .clk           (clk),
     .rst_core      (rst_core),
+    .test_enable   (scan_en),
     .beat_valid    (beat_valid),
     .beat_kind     (beat_kind),
     .beat_half     (beat_half),
@@ -191,25 +196,27 @@ module kvc_slice (
   logic         store_write_busy;
 
   kvc_quantizer u_quantizer (
-    .clk         (clk),
-    .rst_core    (rst_core),
-    .test_enable (scan_en),
-    .beat_valid  (beat_valid),
-    .beat_kind   (beat_kind),
-    .beat_half   (beat_half),
-    .beat_part   (beat_part),
-    .beat_slot   (beat_slot),
-    .beat_data   (beat_data),
-    .mask_index  (mask_index),
-    .mask_valid  (mask_valid),
-    .wreq_valid  (wreq_valid),
-    .wreq_ready  (wreq_ready),
-    .wreq_addr   (wreq_addr),
-    .wreq_dense  (wreq_dense),
-    .wreq_scale  (wreq_scale),
-    .wreq_value  (wreq_value),
-    .wreq_index  (wreq_index),
-    .busy        (quantizer_busy)
+    .clk          (clk),
+    .rst_core     (rst_core),
+    .test_enable  (scan_en),
+    .beat_valid   (beat_valid),
+    .beat_kind    (beat_kind),
+    .beat_half    (beat_half),
+    .beat_part    (beat_part),
+    .beat_slot    (beat_slot),
+    .beat_data    (beat_data),
+    .beat0_accept (beat0_accept),
+    .beat0_kind   (beat0_kind),
+    .mask_index   (mask_index),
+    .mask_valid   (mask_valid),
+    .wreq_valid   (wreq_valid),
+    .wreq_ready   (wreq_ready),
+    .wreq_addr    (wreq_addr),
+    .wreq_dense   (wreq_dense),
+    .wreq_scale   (wreq_scale),
+    .wreq_value   (wreq_value),
+    .wreq_index   (wreq_index),
+    .busy         (quantizer_busy)
   );
 
   assign write_busy = quantizer_busy | store_write_busy;

@@ -30,6 +30,10 @@ module kvc_write_ingress
   output logic [6:0]            beat_slot,
   output logic [16*LANES-1:0]   beat_data,
 
+  // A beat 0 is accepted in this cycle
+  output logic                  beat0_accept,
+  output logic                  beat0_kind,
+
   // Configuration packet
   output logic                  cfg_valid,
   output logic                  cfg_kind,
@@ -65,6 +69,9 @@ module kvc_write_ingress
   assign config_packet = transfer && wr_cfg;
   assign match = pending_valid && (wr_slot == pending_slot) && (wr_kind == pending_kind);
   assign accept = data_beat && (!wr_beat || match);
+
+  assign beat0_accept = data_beat && !wr_beat;
+  assign beat0_kind = wr_kind;
 
   assign lone_beat1 = data_beat && wr_beat && !match;
   assign orphan_beat0 = data_beat && pending_valid && (!wr_beat || !match);
