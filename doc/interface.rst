@@ -133,8 +133,8 @@ pending beat 0 for both kinds. The row that a
 vector occupies is ``{wr_kind, wr_slot}``.
 
 The slice handles 32 channels per cycle, so a beat occupies it for two cycles. ``wr_ready`` is
-low in the cycle after each accepted beat, and also during a core reset and while BIST holds the
-ports. The port therefore takes at most one beat every two cycles, or one vector every four.
+low in the cycle after every write transfer (data beat, dropped beat or configuration packet),
+and also during a core reset and while BIST holds the ports. The port therefore takes at most one beat every two cycles, or one vector every four.
 
 Configuration packets
 ---------------------
