@@ -1,0 +1,45 @@
+# Four-state reset check in poppy: reset-x-rtl on the RTL, reset-x-netlist on XCHECK_NETLIST.
+# Both pass only on exit 0 together with the bench's PASS line.
+
+XCHECK_DIR ?= $(BUILD)/xcheck
+XCHECK_RTL ?= $(RTL_FILES)
+XCHECK_NETLIST ?= $(BUILD)/synth/$(TOP).v
+XCHECK_BENCH := tests/reset_x/kvc_reset_x_tb.sv
+XCHECK_MODELS := tb/kvc_fault_pkg.sv $(wildcard tb/models/*.sv)
+XCHECK_SECONDS := 1200
+
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_SEQ := $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CELL_FILES := $(addprefix $(CELL_MODELS)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+    asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+
+.PHONY: reset-x reset-x-rtl reset-x-netlist
+
+reset-x: reset-x-rtl reset-x-netlist
+
+# $(call xcheck_run,NAME,SOURCES): run the bench, keep the log, insist on the PASS line
+xcheck_run = mkdir -p $(XCHECK_DIR) && echo "reset X check of $(1), log in $(XCHECK_DIR)/$(1).log"; \
+    status=0; timeout $(XCHECK_SECONDS) poppy sim $(2) $(XCHECK_BENCH) --top kvc_reset_x_tb \
+    --threads $(TOOL_THREADS) --timescale 1ns/1ps > $(XCHECK_DIR)/$(1).log 2>&1 || status=$$?; \
+    grep -E "reset X check:| is unknown " $(XCHECK_DIR)/$(1).log || tail -n 3 $(XCHECK_DIR)/$(1).log; \
+    if [ $$status -eq 124 ]; then echo "reset X check of $(1): FAIL, timed out after $(XCHECK_SECONDS) s"; exit 1; fi; \
+    if [ $$status -ne 0 ]; then echo "reset X check of $(1): FAIL, exit $$status"; exit 1; fi; \
+    grep -q "^reset X check: PASS" $(XCHECK_DIR)/$(1).log || { echo "reset X check of $(1): FAIL, no PASS line"; exit 1; }
+
+reset-x-rtl: $(XCHECK_RTL) $(XCHECK_MODELS) $(XCHECK_BENCH) $(CELL_SEQ)
+	@$(call xcheck_run,rtl,$(XCHECK_RTL) $(XCHECK_MODELS) -v $(CELL_SEQ))
+
+# The kit models its cells in RVT only. The LVT and SLVT cells of a netlist behave alike, so they
+# run on copies renamed to their suffixes, without the UDPs that the RVT files already hold.
+XCHECK_VT_CELLS := $(XCHECK_DIR)/cells/lvt.v $(XCHECK_DIR)/cells/slvt.v
+
+$(XCHECK_DIR)/cells/lvt.v: $(CELL_FILES)
+	@mkdir -p $(@D)
+	@cat $^ | sed -e '/^[[:space:]]*primitive /,/^[[:space:]]*endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' > $@
+
+$(XCHECK_DIR)/cells/slvt.v: $(CELL_FILES)
+	@mkdir -p $(@D)
+	@cat $^ | sed -e '/^[[:space:]]*primitive /,/^[[:space:]]*endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' > $@
+
+reset-x-netlist: $(XCHECK_NETLIST) $(XCHECK_MODELS) $(XCHECK_BENCH) $(CELL_FILES) $(XCHECK_VT_CELLS)
+	@$(call xcheck_run,netlist,$(XCHECK_NETLIST) $(XCHECK_MODELS) $(addprefix -v ,$(CELL_FILES) $(XCHECK_VT_CELLS)) -nospecify)
