@@ -186,6 +186,10 @@ set scan_stitch::enable [$scan_stitch::block findNet scan_en]
 if {$scan_stitch::enable eq "NULL" || [$scan_stitch::block findBTerm scan_en] eq "NULL"} {
   scan_stitch::fail "no scan_en port"
 }
+set scan_stitch::test_mode [$scan_stitch::block findNet test_mode]
+if {$scan_stitch::test_mode eq "NULL" || [$scan_stitch::block findBTerm test_mode] eq "NULL"} {
+  scan_stitch::fail "no test_mode port"
+}
 
 # Scan cells: the swapped flops, and reset flops behind their AO22 mux
 set scan_stitch::count 0
@@ -456,7 +460,9 @@ for {set chain 0} {$chain < $scan_stitch::chains} {incr chain} {
     set previous $i
   }
 
-  # scan_out: the tie cell makes way for a buffer from the last cell
+  # scan_out: the tie cell makes way for a gate from the last cell
+  # The gate holds scan_out low outside test mode, as the RTL does, so the functional
+  # outputs stay known after reset and match the RTL.
   set bterm $scan_stitch::port(out,$chain)
   set port_net [$bterm getNet]
   if {$port_net eq "NULL" || [llength [$port_net getBTerms]] > 1} {
@@ -481,9 +487,10 @@ for {set chain 0} {$chain < $scan_stitch::chains} {incr chain} {
       }
     }
   }
-  set buffer [scan_stitch::new_inst BUFx2_ASAP7_75t_$scan_stitch::flavor "scan_out_buffer_$chain" $scan_stitch::x($previous) $scan_stitch::y($previous)]
-  [scan_stitch::pin $buffer A] connect $net
-  [scan_stitch::pin $buffer Y] connect $port_net
+  set gate [scan_stitch::new_inst AND2x2_ASAP7_75t_$scan_stitch::flavor "scan_out_gate_$chain" $scan_stitch::x($previous) $scan_stitch::y($previous)]
+  [scan_stitch::pin $gate A] connect $net
+  [scan_stitch::pin $gate B] connect $scan_stitch::test_mode
+  [scan_stitch::pin $gate Y] connect $port_net
   set scan_stitch::entries($chain) $entries
   set scan_stitch::chain_latches($chain) $chain_latches
   set scan_stitch::length($chain) $position

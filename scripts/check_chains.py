@@ -332,6 +332,11 @@ def trace(design, chain, scan_in, scan_out, enable):
         elif is_inverter(cell):
             elements.append(("buffer", instance, True))
             net = netlist.pin_net(instance, "A")
+        elif re.match(r"AND2x", cell):
+            if not design.enable_ok(netlist.pin_net(instance, "B"), "test_mode", False):
+                raise Failure(f"chain {chain}: output gate {instance} is not opened by test_mode")
+            elements.append(("buffer", instance, False))
+            net = netlist.pin_net(instance, "A")
         elif re.match(r"D[HL]Lx", cell):
             elements.append(("lockup", instance, False))
             net = netlist.pin_net(instance, "D")
