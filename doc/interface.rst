@@ -118,7 +118,7 @@ Handshakes
 ==========
 
 A transfer happens in a cycle in which valid and ready are both high at the rising edge of
-``clk``. ``wr_ready`` and ``rd_req_ready`` come straight from flops and never depend on valid
+``clk``. Payload inputs are ignored while their valid is low and may then be unknown. ``wr_ready`` and ``rd_req_ready`` come straight from flops and never depend on valid
 in the same cycle. The slice never withdraws ``rd_valid`` or changes ``rd_data`` or ``rd_beat``
 while ``rd_valid`` is high and ``rd_ready`` is low. The sender must likewise hold a write beat
 or a read request stable until it is taken.
@@ -315,7 +315,9 @@ Resets
 
 ``wr_ready`` and ``rd_req_ready`` fall one cycle before the core logic is reset and rise only
 after it has left reset, so no transfer is taken while the logic behind the port is in reset. The first write beat or read request can be taken in the first cycle in which the ready
-is high. Both resets may be asserted together and in any order. A BIST start is never repeated, and
+is high. At power-up ``trst_n`` must be low before ``rst_n`` is released, because the TAP's start request
+is unknown until its reset and could otherwise start BIST. After that, both resets may be
+asserted together and in any order. A BIST start is never repeated, and
 never lost once the TAP has read "running":
 
 * a start requested while the core is in reset runs once the reset ends;
@@ -411,3 +413,14 @@ data backgrounds.
 w1 writes the inverse. The run takes 4 x 11 x 256 = 11,264 macro cycles. Both readies stay low
 from the start of BIST to its end, at most 11,999 cycles. The first failure recorded is the
 earliest failing read; among macros failing on the same read, the lowest number.
+
+Scan
+====
+
+``test_mode`` high selects test: the TAP's asynchronous reset is held off and ``scan_out`` is
+driven by the chains. With ``test_mode`` low, ``scan_out`` reads 0. In shift, ``test_mode`` and
+``scan_en`` are high and ``clk`` and ``tck`` run in phase at 10 ns; ``scan_in`` changes while the
+clocks are low and ``scan_out`` is read after the falling edge. There are 16 chains, ordered by
+placement, with falling-edge cells at the head of their chain. Every scan cell inverts, so a
+bit's polarity at ``scan_out`` depends on its position. The stitch stage writes each chain's
+cells in order, with their inversions and lockup latches, as the chain description.
