@@ -258,7 +258,7 @@ Read after write
 ----------------
 
 A vector is written whole or not at all, and a read returns either the old or the new
-vector of a row, never a mix. A read request accepted 5 or more cycles after the cycle in
+vector of a row, never a mix. A read request accepted 4 or more cycles after the cycle in
 which a vector's beat 1 was accepted returns that vector (or a later one). The limit in the
 specification is 12 cycles.
 
@@ -270,7 +270,7 @@ Ordering on one resource
 
    * - requests that meet
      - outcome
-   * - a read of a row within 5 cycles of its beat 1
+   * - a read of a row within 4 cycles of its beat 1
      - the old or the new vector, whole
    * - two vectors to the same row
      - the later one in port order stays
@@ -305,7 +305,8 @@ Resets
      - what it does alone
    * - ``rst_n`` low
      - 4 ``clk`` cycles, with ``clk`` running
-     - clears both pipelines, statistics, masks, configuration and error flags, drops taken
+     - clears both pipelines, statistics, masks, the selection's vector counts and any scan in
+       progress, configuration and error flags, drops taken
        requests and undelivered responses, ends a BIST run (the result then reads "not run");
        stored rows are kept, as are the TAP and the pass-through bus
    * - ``trst_n`` low
@@ -314,7 +315,9 @@ Resets
        result can be read afterwards
 
 ``wr_ready`` and ``rd_req_ready`` fall one cycle before the core logic is reset and rise only
-after it has left reset, so no transfer is taken while the logic behind the port is in reset. The first write beat or read request can be taken in the first cycle in which the ready
+after it has left reset, so no transfer is taken while the logic behind the port is in reset.
+Counted in rising ``clk`` edges, the readies are low from the 4th edge after ``rst_n`` falls and
+high again from the 5th edge after it rises. The first write beat or read request can be taken in the first cycle in which the ready
 is high. At power-up ``trst_n`` must be low before ``rst_n`` is released, because the TAP's start request
 is unknown until its reset and could otherwise start BIST. After that, both resets may be
 asserted together and in any order. A BIST start is never repeated, and

@@ -111,22 +111,25 @@ the pending list with that reason.
 Write pipeline
 --------------
 
-Cycle H is the cycle in which a beat is accepted. The beat sits in the port register in cycle
-H+1, where its 64 statistics are read, compared and written back in the same cycle. The scan
-reads two statistics per beat there as well. The quantizer then takes the mask (beat 0 only),
-finds the outlier channels and the two group maxima, rounds to INT4 and extracts the outlier
-values, and registers the write request in cycle H+5. The low half is written in cycle H+5 or
-H+6 (whichever is phase 0) and the high half one cycle later, so the last macro write lands
-at most 7 cycles after beat 1.
+Cycle H is the cycle in which a beat is accepted. The beat sits in the port register for two
+cycles, H+1 and H+2, one 32-channel part each, and each part's 32 statistics are read,
+compared and written back in its cycle. The scan reads its two candidates in the first part's
+cycle, before either part is written back. The mask is taken in the cycle beat 0 is accepted,
+so the quantizer's first stage reads it from flops. Each part then takes two quantizer stages:
+the first flags the outliers, extracts their values and forms the first levels of the group
+maximum, and the second finishes the maximum, forms the scale and rounds. The write request is
+registered in cycle H+4 after beat 1. The low half is written in H+4 or H+5 (whichever is phase
+0) and the high half one cycle later, so the last macro write lands at most 6 cycles after
+beat 1.
 
 Read pipeline
 -------------
 
-A request accepted in cycle R is registered in R+1 and reads the low half at the first phase-1
-cycle from R+1 on. If beat 1 of a vector was accepted in cycle H, its low half is written by
-H+6 at the latest, and a read accepted in R = H+5 or later reads the low half in H+7 or later,
-after that write. Reads accepted 5 or more cycles after beat 1 therefore return the new
-vector, against the specification's limit of 12.
+A request accepted in cycle R reads the low half at the first phase-1 cycle from R+1 on. If
+beat 1 of a vector was accepted in cycle H, its low half is written by H+5 at the latest, and a
+read accepted in R = H+4 or later reads the low half in H+5 or later, after that write
+whenever the write took H+5. Reads accepted 4 or more cycles after beat 1 therefore return the
+new vector, against the specification's limit of 12.
 
 The captured row (512 INT4, 32 scale, 128 value and 64 index bits) goes into a four-row
 buffer. After it, the dequantizer, the index decode into one-hot lane selects, the merge and
