@@ -292,7 +292,13 @@ proc scan_input {iterm} {
           ([regexp {^D[HL]L} $cell] && $pin eq "D")}
 }
 
-# The chain's next stops on a net: scan inputs and output ports, through buffers and inverters
+# The gate that holds a chain's scan_out low outside test mode passes the chain on its A pin
+proc output_gate {iterm} {
+    expr {[string match scan_out_gate_* [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "A"}
+}
+
+# The chain's next stops on a net: scan inputs and output ports, through buffers, inverters
+# and the output gates
 proc next_stops {net depth} {
     set stops {}
     foreach bterm [$net getBTerms] {
@@ -307,7 +313,7 @@ proc next_stops {net depth} {
         set inst [$iterm getInst]
         if {[scan_input $iterm]} {
             lappend stops [list cell $inst]
-        } elseif {$depth > 0 && [is_buffer_or_inverter [$inst getMaster]]} {
+        } elseif {$depth > 0 && ([is_buffer_or_inverter [$inst getMaster]] || [output_gate $iterm])} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                     lappend stops {*}[next_stops [$out getNet] [expr {$depth - 1}]]

@@ -1,0 +1,179 @@
+# Wellington-KVC slice: synthesis, layout, checks and sign-off.
+# Tool command lines stand in tools/tools.mk, and the layout's targets in tools/pnr.mk.
+
+SHELL := bash
+.SHELLFLAGS := -euo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+MAKEFLAGS += --no-builtin-rules --no-print-directory
+.DEFAULT_GOAL := synth
+
+TOP := kvc_slice
+BUILD := build
+CONFIG := signoff/$(TOP).toml
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifeq ($(strip $(RTL_FILES)),)
+$(error design.json lists no RTL files)
+endif
+SDC_FILES := $(wildcard constraints/*.sdc)
+SDC_HELPER := /opt/signoff/sdc.tcl
+ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLVT_LIMIT_PCT := 25
+
+FORCE:
+.PHONY: FORCE synth synth-counts vt-synth vt-placed sim bench model equiv early flow-checks ci power-sources signoff clean-ci
+
+include tools/tools.mk
+
+# Layout, four threads a run as for every tool
+PNR_THREADS := $(TOOL_THREADS)
+export NUM_CORES := $(TOOL_THREADS)
+include tools/pnr.mk
+
+PLACED_DEF ?= $(PNR_RESULTS)/4_3_place.def
+FINAL_DEF ?= $(PNR_RESULTS)/6_final.def
+FINAL_GDS ?= $(PNR_RESULTS)/6_final.gds
+
+# Synthesis
+#
+# Each stage below keeps a sha256 of its inputs and command beside its output (scripts/stamp),
+# and is redone when that changes, whatever the files' dates.
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_RUN = $(call synth_command,$(TOP),$(SYNTH_DIR),constraints/func.sdc,flat,$(RTL_FILES))
+
+synth: $(SYNTH_NETLIST)
+	@grep -h "FLOW-04[0-2]" $(SYNTH_DIR)/synth.log
+	@grep -h "worst slack" $(SYNTH_DIR)/results.txt
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	@scripts/stamp $@ '$(SYNTH_RUN)' tools/synth.tcl $(RTL_FILES) $(SDC_FILES) $(SDC_HELPER)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	@echo "synthesis of $(TOP), log in $(SYNTH_DIR)/synth.log"
+	@rm -rf $(SYNTH_DIR)/stages
+	@$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
+
+# Cells by unit, from a synthesis that keeps the hierarchy but optimises across it
+COUNT_DIR := $(BUILD)/synth_units
+COUNT_RUN = $(call synth_command,$(TOP),$(COUNT_DIR),constraints/func.sdc,units,$(RTL_FILES))
+
+synth-counts: $(COUNT_DIR)/cells_by_module.txt
+	@tclsh scripts/unit_counts.tcl $<
+
+$(COUNT_DIR)/inputs.sha256: FORCE
+	@scripts/stamp $@ '$(COUNT_RUN)' tools/synth.tcl $(RTL_FILES) $(SDC_FILES) $(SDC_HELPER)
+
+$(COUNT_DIR)/cells_by_module.txt: $(COUNT_DIR)/inputs.sha256
+	@echo "synthesis by unit, log in $(COUNT_DIR)/synth.log"
+	@$(COUNT_RUN) > $(COUNT_DIR)/synth.log 2>&1 || { tail -n 20 $(COUNT_DIR)/synth.log; exit 1; }
+
+# Threshold-voltage mix
+vt-synth: $(SYNTH_NETLIST)
+	@tclsh scripts/vt_mix.tcl $< $(SLVT_LIMIT_PCT)
+
+vt-placed: $(PLACED_DEF)
+	@tclsh scripts/vt_mix.tcl $< $(SLVT_LIMIT_PCT)
+
+# Testbench and reference model. make sim TEST=bist SEED=3 runs one test in four states.
+TEST ?= workload
+SEED ?= 1
+SIM_MODELS := tb/kvc_fault_pkg.sv $(wildcard tb/models/*.sv)
+
+sim:
+	$(call sim_command,+test=$(TEST) +seed=$(SEED),$(SEED))
+
+BENCH_DIR := $(BUILD)/ci-bench
+
+bench:
+	@diff <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))') \
+	    <(grep -v '^[[:space:]]*$$' tb/kvc_tb.f) > /dev/null \
+	    || { echo "design.json lists other testbench files than tb/kvc_tb.f"; exit 1; }
+	signoff run $(CONFIG) -j $(TOOL_THREADS) --out $(BENCH_DIR) --only lock,design,bench,mutants
+
+model:
+	python3 -m unittest discover -s model
+
+# Equivalence of the placed netlist with the RTL, with scan held off.
+# EQUIV_NETLIST=$(SYNTH_NETLIST) proves the synthesized netlist instead.
+EQUIV_DIR := $(BUILD)/ci-equiv
+EQUIV_NETLIST ?= $(PNR_RESULTS)/4_3_place.v
+EQUIV_LIBS := $(foreach vt,RVT LVT SLVT,$(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+    $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_256x32,$(ASAP7_LIB)/$(macro).lib)
+EQUIV_REFERENCE = $(call equiv_reference_command,$(EQUIV_DIR)/in/ref.v)
+
+equiv: $(EQUIV_DIR)/passed
+
+# The placement stage writes its netlist beside its DEF
+$(PNR_RESULTS)/4_3_place.v: $(PLACED_DEF) ;
+
+$(EQUIV_DIR)/in/ref.v.sha256: FORCE
+	@scripts/stamp $@ '$(EQUIV_REFERENCE)' $(RTL_FILES)
+
+$(EQUIV_DIR)/in/ref.v: $(EQUIV_DIR)/in/ref.v.sha256
+	@$(EQUIV_REFERENCE) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -n 20 $(EQUIV_DIR)/reference.log; exit 1; }
+
+$(EQUIV_DIR)/in/net.v.sha256: $(EQUIV_NETLIST) FORCE
+	@scripts/stamp $@ 'drop scan_out' $(EQUIV_NETLIST) scripts/drop_ports.tcl
+
+$(EQUIV_DIR)/in/net.v: $(EQUIV_DIR)/in/net.v.sha256
+	@tclsh scripts/drop_ports.tcl $(EQUIV_NETLIST) $@ $(TOP) scan_out
+
+$(EQUIV_DIR)/in/stages: $(SYNTH_NETLIST)
+	@mkdir -p $(@D)
+	@rm -rf $@
+	@cp -r $(SYNTH_DIR)/stages $@
+
+export equiv_job
+$(EQUIV_DIR)/job.yaml: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' "$$equiv_job" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(EQUIV_DIR)/passed.sha256: $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/net.v $(EQUIV_DIR)/in/stages $(EQUIV_DIR)/job.yaml FORCE
+	@scripts/stamp $@ '$(call equiv_command,$(EQUIV_DIR))' $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/net.v $(EQUIV_DIR)/job.yaml
+
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/passed.sha256
+	@rm -f $@
+	@echo "equivalence of $(EQUIV_NETLIST) with the RTL, log in $(EQUIV_DIR)/equiv.log"
+	@status=0; ( $(call equiv_command,$(EQUIV_DIR)) ) > $(EQUIV_DIR)/run.log 2>&1 || status=$$?; tail -n 5 $(EQUIV_DIR)/run.log; \
+	    if [ $$status -ne 0 ]; then echo "equivalence: FAIL, exit $$status"; exit 1; fi
+	@cp $(EQUIV_DIR)/passed.sha256 $@
+
+# Constraints and taps on the placed design
+EARLY_DIR := $(BUILD)/ci-early
+
+early: $(PLACED_DEF)
+	@mkdir -p $(EARLY_DIR)
+	@echo "early sign-off of $(PLACED_DEF), log in $(EARLY_DIR)/early.log"
+	@status=0; signoff run $(CONFIG) -j $(TOOL_THREADS) --out $(EARLY_DIR)/signoff --early $(PLACED_DEF) \
+	    > $(EARLY_DIR)/early.log 2>&1 || status=$$?; \
+	    grep -E "^(PASS|FAIL|N/A|OPEN)|^SIGNOFF" $(EARLY_DIR)/early.log || true; exit $$status
+
+# Placed design: unconstrained endpoints, constraints that match nothing, macros and supplies
+FLOW_CHECK_DIR := $(BUILD)/ci-place
+
+flow-checks: $(PLACED_DEF)
+	@mkdir -p $(FLOW_CHECK_DIR)
+	@status=0; $(call placed_check_command,$(PLACED_DEF),$(FLOW_CHECK_DIR)) > $(FLOW_CHECK_DIR)/checks.log 2>&1 || status=$$?; \
+	    grep -E "^placed_check:" $(FLOW_CHECK_DIR)/checks.log || true; exit $$status
+
+# Continuous integration
+CI_STEPS := bench:20 model:2 synth:10 vt-synth:2:synth place:25:synth flow-checks:5:place vt-placed:2:place \
+    equiv:25:place early:20:place floorplan-check:5:place
+
+ci:
+	@MAKE='$(MAKE) PNR_DIR=$(BUILD)/ci-pnr' scripts/ci_run $(BUILD)/ci-run $(CI_STEPS)
+
+# The grid's bump sources, as the power grid stage found them, for the sign-off configuration
+power-sources: $(PNR_RESULTS)/power_sources.toml
+	cp $< signoff/$(TOP).power.toml
+
+# Sign-off of the routed design, outside CI
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
+	signoff run $(CONFIG)
+
+clean-ci:
+	rm -rf $(BUILD)/ci-run $(BUILD)/ci-bench $(BUILD)/ci-equiv $(BUILD)/ci-early $(BUILD)/ci-place $(BUILD)/ci-pnr
