@@ -1,0 +1,51 @@
+====
+Runs
+====
+
+One row per run that reached a stage worth recording. Slack is worst setup slack at SS with
+5% OCV and 30 ps setup uncertainty, as the stage's own timer reports it; "est." marks
+estimated wires (no parasitics extracted). Each decisive run has a record beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - first synthesis, 64 lanes
+     - ``c07324e``
+     - synthesis
+     - +3 est.
+     - 0
+     - not timed
+     - 
+     - 
+     - 12,798 cells
+     - ``001-lanes.rst``
+   * - synthesis, 32 lanes
+     - ``a42ecfa``
+     - synthesis
+     - +2 est.
+     - 0
+     - not timed
+     - 
+     - 
+     - 8,313 cells
+     - ``001-lanes.rst``
+   * - first placement, 32 lanes
+     - ``bccc5b4``
+     - placement with scan stitched
+     - +52.5 est.
+     - 0
+     - not timed
+     - 0.094 (placer)
+     - 
+     - core 36,187, 51.16% used
+     - ``002-placement.rst``
