@@ -270,8 +270,8 @@ Ordering on one resource
 
    * - requests that meet
      - outcome
-   * - a read of a row within 4 cycles of its beat 1
-     - the old or the new vector, whole
+   * - a read of a row accepted 0 to 3 cycles after its beat 1
+     - the old or the new vector, whole (a read accepted before beat 1 returns the old one)
    * - two vectors to the same row
      - the later one in port order stays
    * - a configuration packet against vectors in flight
@@ -282,7 +282,7 @@ Ordering on one resource
        undefined after BIST
    * - a TAP access against a core reset
      - the TAP shift completes normally; a capture during or after the reset returns "not
-       run" once the reset has reached the TAP (within 3 ``tck`` cycles)
+       run" once 3 ``tck`` cycles have passed after the core logic is reset
    * - a core reset against an unfinished vector
      - a vector whose first macro write happened completes its second write in the next
        cycle; a vector not yet written is dropped and its row keeps its old contents
@@ -316,8 +316,12 @@ Resets
 
 ``wr_ready`` and ``rd_req_ready`` fall one cycle before the core logic is reset and rise only
 after it has left reset, so no transfer is taken while the logic behind the port is in reset.
-Counted in rising ``clk`` edges, the readies are low from the 4th edge after ``rst_n`` falls and
-high again from the 5th edge after it rises. The first write beat or read request can be taken in the first cycle in which the ready
+Counted in rising ``clk`` edges, the readies go low at the 4th edge after ``rst_n`` falls and high
+again at the 5th edge after it rises, so the last transfer before a reset can happen at the 4th
+edge and the first after it at the 6th. ``rd_valid`` is low from the edge at which the core
+logic is reset until the readies return. A core reset that begins before a vector's first
+macro write drops the vector, which in practice means a reset whose ``rst_n`` falls two or more
+cycles before beat 1 is accepted. The first write beat or read request can be taken in the first cycle in which the ready
 is high. At power-up ``trst_n`` must be low before ``rst_n`` is released, because the TAP's start request
 is unknown until its reset and could otherwise start BIST. After that, both resets may be
 asserted together and in any order. A BIST start is never repeated, and
