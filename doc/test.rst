@@ -1,0 +1,95 @@
+========================
+Test access for kvc_slice
+========================
+
+The slice has three ways in for production test: 16 scan chains, a memory BIST that runs March C
+on all eleven macros at once, and an IEEE 1149.1 TAP that starts BIST and reads its result.
+This note gives the test engineer what is needed to write patterns. The bit-level rules are in
+the interface specification.
+
+Memory BIST through the TAP
+===========================
+
+A run is started and read through the USER_BIST instruction (IR code ``1000``), whose data
+register is 24 bits long and shifts least significant bit first.
+
+1. Reset the TAP (``trst_n`` low, or five TCK cycles with TMS high). IDCODE (``0x14B56001``) is
+   selected.
+2. Load IR with ``1000``.
+3. Shift a DR scan with bit 0 = 1. On Update-DR BIST starts, provided it is idle.
+4. Poll with DR scans that shift in 0, which only read the status. The result field (bits 1:0)
+   reads 1 while BIST runs, then 2 for a pass or 3 for a fail.
+5. On a fail, bits 5:2 give the macro, 13:6 the first failing address, 15:14 the data background
+   and 18:16 the March element of the first failing read.
+
+A run takes 11,271 core cycles with idle ports (11.3 us at 1.0 GHz), so at 20 MHz TCK about 230
+TCK cycles. Every stored vector is undefined after BIST. A core reset during a run ends it, and
+the status then reads "not run".
+
+.. list-table:: Macro numbers
+   :header-rows: 1
+
+   * - number
+     - macro
+     - instance
+   * - 0 to 7
+     - dense banks D0 to D7 (fakeram_256x64)
+     - ``u_store.u_dense_0`` to ``u_store.u_dense_7``
+   * - 8
+     - scale store (fakeram7_256x32)
+     - ``u_store.u_scale``
+   * - 9
+     - outlier values (fakeram_256x128)
+     - ``u_store.u_value``
+   * - 10
+     - outlier index (fakeram_256x64)
+     - ``u_store.u_index``
+
+.. list-table:: March C elements and backgrounds
+   :header-rows: 1
+
+   * - element
+     - operation
+   * - 0
+     - any(w0), ascending addresses
+   * - 1
+     - up(r0, w1)
+   * - 2
+     - up(r1, w0)
+   * - 3
+     - any(r0)
+   * - 4
+     - down(r0, w1)
+   * - 5
+     - down(r1, w0)
+   * - 6
+     - any(r0)
+
+The four backgrounds run in order: 0 solid zeros, 1 alternating bits (``0xAAAA...``), 2
+alternating pairs (``0xCCCC...``), 3 checkerboard (alternating bits inverted on odd addresses).
+w1 writes the inverse of the background. The first failure is the earliest failing read, and
+among macros failing on the same read, the lowest number.
+
+Scan
+====
+
+With ``test_mode`` high the TAP's asynchronous reset is held off, the clock gates pass the clock
+while ``scan_en`` is high, and ``scan_out`` carries the chains. With ``test_mode`` low every
+``scan_out`` bit reads 0.
+
+Shift runs at 100 MHz with ``clk`` and ``tck`` in phase (10 ns). ``test_mode`` and ``scan_en`` are
+high, ``scan_in`` changes while the clocks are low, and ``scan_out`` is read after the falling
+edge. Capture runs at speed (1.0 ns) with ``scan_en`` low and ``test_mode`` high.
+
+There are 16 chains of 1,046 or 1,047 cells (the longest 0.10% over the shortest), ordered by
+placement. The two falling-edge TAP cells lead their chain, lockup latches sit wherever a chain
+passes from one clock or clock-gate branch to another, and no chain ends on a synchronizer's
+first stage. Every scan cell has only an inverting output, so a bit's polarity at ``scan_out``
+depends on how many cells lie between it and the chain's end.
+
+The stitch stage writes the chain description, ``chains.json`` beside the placed layout, with
+every chain's cells in order, each cell's clock, edge and clock gate, the inversions from
+``scan_in`` to the cell (``load_inverted``) and from the cell to ``scan_out``
+(``unload_inverted``), and the lockup latches. ``scripts/check_chains.py`` checks a netlist
+against it, and ``scripts/scan_shift_sim.py`` flushes every chain and shifts one pattern through
+it in simulation.
