@@ -244,14 +244,27 @@ about 720 cycles of margin against the limit of 12,000.
 Floorplan
 =========
 
+The outline is sized in the floorplan script from the netlist: the synthesized cell area, plus
+the scan swap (0.073 um2 a flop), the port buffers and a 12% allowance for the clock tree and
+hold repair, plus the macros and taps, all over 53%. At 32 lanes that is 10,888 um2 of cells,
+8,076 um2 of macros and about 190 um2 of taps, so the core is 240.62 by 150.39 um at 1.6:1.
+Placement fills 51.2% of it, which leaves 1.8 points for the tree and hold buffers. The outline
+is corrected once from the first routed pass before it is frozen.
+
 Data flows from south to north. The write port and its pipeline fill the south band, the read
 pipeline and the read port the north band, and the macros stand in two rows across the middle.
-The lower row holds D0 to D3, I and S, and the upper row D4 to D7. V is 84 um tall and a FinFET
-macro can't be turned on its side, so V stands upright at one end, across both rows and the
-channel. Macros take only R0, R180, MX and MY. They stand in pairs with their pin edges facing
-a shared vertical channel, which holds the collars and capture flops. The channel between the
-rows carries the pass-through bus from the west pins to the east pins on M6 and is kept free
-of other long wiring. Its flops sit by the west and east pins.
+The lower row holds D0 to D3, S and I, and the upper row D4 to D7 over D0 to D3. V is 84 um tall
+and a FinFET macro can't be turned on its side, so V stands upright (R180) at the east end of
+the rows, across both rows and the channel between them. Macros take only R0, R180, MX and MY.
+They stand in pairs with their pin edges facing a shared 12 um channel, which holds the collars
+and capture registers, each fenced into the half of the channel beside its macro. R180 and MX
+both flip a macro top to bottom, so the write pins face south and the read data faces north.
+
+The channel between the rows is 22 um tall and has no rows. It carries the pass-through bus
+from the west pins to the east pins on M6 over its full width (M5 to M7 pass over the macros,
+whose obstructions stop at M4), and its two flop stages are fenced 9 um wide at the west and
+east ends. The TAP, the bridge and the BIST controller are fenced in the south-west corner,
+beside the test pins. Every macro has a 2 um halo.
 
 .. list-table::
    :header-rows: 1
@@ -259,13 +272,13 @@ of other long wiring. Its flops sit by the west and east pins.
    * - edge
      - pins
    * - south
-     - write port, clocks and resets, TAP, scan
+     - write port, clocks and resets, TAP and scan (test pins in the first 40 um)
    * - north
      - read request and response
    * - west
-     - ``pt_in_valid``, ``pt_in_data``
+     - ``pt_in_valid``, ``pt_in_data``, on M6 within the channel's height
    * - east
-     - ``pt_out_valid``, ``pt_out_data``
+     - ``pt_out_valid``, ``pt_out_data``, on M6 within the channel's height
 
 Signals use M1 to M7. M8 and M9 carry power only.
 
@@ -274,7 +287,27 @@ Power
 
 The specification limits static drop to 3% per rail at 1.25 times the peak workload's power,
 which is 2.4% at the workload's power. The macros alone take 34 mW (nine 256x64 at 3.0 mW, the
-256x128 at 5.0 and the 256x32 at 2.0). The supply enters from VDD and VSS bumps on a 50 um
-array, so the grid is sized from the current per bump: M8 and M9 straps for it, M5 to M7 straps
-tightened over the macro rows, and each bump modelled as its pad footprint in the sign-off
-sources.
+256x128 at 5.0 and the 256x32 at 2.0), and we take about 80 mW in all for the grid's design,
+with the cells sharing the rest by area.
+
+The supply enters from bumps on a 50 um array centred on the block. We take VDD and VSS
+alternating in a checkerboard, the harsher reading, which gives 15 bumps, 8 of them VDD, at
+about 14 mA each, each modelled as a 16 um pad on the M9 straps. The grid is sized from that
+current: M1 and M2 rails, M5 straps 0.12 um wide at 5.4 um pitch, M6 0.288 um at 5.4 um, M7
+0.544 um at 10.8 um, and M8 and M9 1.5 um at 5.0 um. Over the macros M5 to M7 are twice as dense,
+except over V, where M6 is left as it is for the bus. The drop on the floorplan, before
+placement, was 0.87% on VDD and 1.04% on VSS.
+
+.. list-table:: Grid trials on the floorplan
+   :header-rows: 1
+
+   * - change from the grid above
+     - worst drop
+   * - M8 and M9 straps 0.5 um wide
+     - 2.2%
+   * - no tightening over the macros
+     - 1.36%
+   * - M7 at half density
+     - 1.44%
+   * - bumps 70.7 um apart
+     - 2.1%
