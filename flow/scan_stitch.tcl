@@ -490,7 +490,13 @@ for {set chain 0} {$chain < $scan_stitch::chains} {incr chain} {
   set gate [scan_stitch::new_inst AND2x2_ASAP7_75t_$scan_stitch::flavor "scan_out_gate_$chain" $scan_stitch::x($previous) $scan_stitch::y($previous)]
   [scan_stitch::pin $gate A] connect $net
   [scan_stitch::pin $gate B] connect $scan_stitch::test_mode
-  [scan_stitch::pin $gate Y] connect $port_net
+  set gated [scan_stitch::new_net "scan_out_gated_$chain"]
+  [scan_stitch::pin $gate Y] connect $gated
+
+  # Every switching port gets a buffer of its own, so the gate drives no port directly
+  set buffer [scan_stitch::new_inst BUFx4_ASAP7_75t_$scan_stitch::flavor "scan_out_buffer_$chain" $scan_stitch::x($previous) $scan_stitch::y($previous)]
+  [scan_stitch::pin $buffer A] connect $gated
+  [scan_stitch::pin $buffer Y] connect $port_net
   set scan_stitch::entries($chain) $entries
   set scan_stitch::chain_latches($chain) $chain_latches
   set scan_stitch::length($chain) $position
