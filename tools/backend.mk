@@ -1,0 +1,66 @@
+# Clock tree, routing, ECO, finish, GDS and hand-off views of kvc_slice, after tools/pnr.mk.
+# The stage scripts in flow/ keep to OpenROAD's commands; laypnr's own options stand here.
+
+ROUTE_THREADS ?= 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
+
+# laypnr's tree builder spends skew on data paths unless -max_skew bounds it. -max_sink_slew
+# keeps the registers' clock edges within the kit's limit, and -latency_as_skew builds the lead
+# that cts.tcl asks of the input registers.
+CTS_ARGS ?= -max_skew 60 -max_sink_slew 60 -latency_as_skew
+
+BACKEND_COMMON := $(PNR_COMMON) flow/backend_setup.tcl
+
+# laypnr on flow/STAGE.tcl with THREADS threads: $(call backend_run,STAGE,THREADS)
+define backend_run
+	@mkdir -p $(PNR_RESULTS) $(PNR_REPORTS) $(PNR_LOGS)
+	$(PNR_ENV) NUM_CORES=$(2) CTS_ARGS='$(CTS_ARGS)' \
+		$(LAYPNR) -threads $(2) -no_splash -exit -log $(PNR_LOGS)/$(1).log flow/$(1).tcl
+endef
+
+$(PNR_RESULTS)/5_1_cts.def: $(PNR_RESULTS)/4_3_place.def $(BACKEND_COMMON) flow/cts.tcl
+	$(call backend_run,cts,$(PNR_THREADS))
+
+$(PNR_RESULTS)/5_3_route.def: $(PNR_RESULTS)/5_1_cts.def $(BACKEND_COMMON) flow/route.tcl
+	$(call backend_run,route,$(ROUTE_THREADS))
+
+$(PNR_RESULTS)/5_4_eco.def: $(PNR_RESULTS)/5_3_route.def $(BACKEND_COMMON) flow/eco.tcl
+	$(call backend_run,eco,$(ROUTE_THREADS))
+
+FINAL_FILES := $(addprefix $(PNR_RESULTS)/,6_final.def 6_final.v 6_final.spef 6_final_views.sdc kvc_slice.lef \
+	$(foreach mode,func shift capture bist,6_final_$(mode).sdc))
+
+$(FINAL_FILES) &: $(PNR_RESULTS)/5_4_eco.def $(BACKEND_COMMON) flow/finish.tcl
+	$(call backend_run,finish,$(PNR_THREADS))
+
+# The GDS, from the cells' own layouts. The SRAMs have none in the platform, so they stay
+# black boxes of their LEF's size.
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS := $(foreach tag,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+$(PNR_RESULTS)/6_final.gds: $(PNR_RESULTS)/6_final.def flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --allow-empty '^fakeram' \
+		--out $@.part > $(PNR_LOGS)/gds.log 2>&1 || { cat $(PNR_LOGS)/gds.log; exit 1; }
+	@cat $(PNR_LOGS)/gds.log
+	mv $@.part $@
+
+# Timing views, one corner a session
+VIEW_CORNERS := slow typical fast
+
+$(PNR_RESULTS)/kvc_slice_%.lib: $(PNR_RESULTS)/6_final.def flow/views.tcl
+	@mkdir -p $(PNR_REPORTS) $(PNR_LOGS)
+	RESULTS_DIR=$(PNR_RESULTS) REPORTS_DIR=$(PNR_REPORTS) VIEW_CORNER=$* NUM_CORES=$(PNR_THREADS) \
+		$(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit -log $(PNR_LOGS)/views_$*.log flow/views.tcl
+
+.PHONY: cts route eco finish gds views handoff
+cts: $(PNR_RESULTS)/5_1_cts.def
+route: $(PNR_RESULTS)/5_3_route.def
+eco: $(PNR_RESULTS)/5_4_eco.def
+finish: $(PNR_RESULTS)/6_final.def
+gds: $(PNR_RESULTS)/6_final.gds
+views: $(foreach corner,$(VIEW_CORNERS),$(PNR_RESULTS)/kvc_slice_$(corner).lib)
+handoff: gds views
