@@ -21,7 +21,7 @@ ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLVT_LIMIT_PCT := 25
 
 FORCE:
-.PHONY: FORCE synth synth-counts vt-synth vt-placed sim bench model equiv early flow-checks ci power-sources signoff clean-ci
+.PHONY: FORCE synth synth-counts vt-synth vt-placed sim bench model equiv early flow-checks ci power-sources signoff project-checks clean-ci
 
 include tools/tools.mk
 
@@ -29,6 +29,8 @@ include tools/tools.mk
 PNR_THREADS := $(TOOL_THREADS)
 export NUM_CORES := $(TOOL_THREADS)
 include tools/pnr.mk
+include tools/backend.mk
+include tools/checks.mk
 
 PLACED_DEF ?= $(PNR_RESULTS)/4_3_place.def
 FINAL_DEF ?= $(PNR_RESULTS)/6_final.def
@@ -171,9 +173,24 @@ ci:
 power-sources: $(PNR_RESULTS)/power_sources.toml
 	cp $< signoff/$(TOP).power.toml
 
-# Sign-off of the routed design, outside CI
-signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
-	signoff run $(CONFIG)
+# The project's own checks on the final layout: what the sign-off command doesn't measure
+FINAL_NETLIST ?= $(PNR_RESULTS)/6_final.v
+FINAL_CHAINS ?= $(PNR_RESULTS)/chains.json
+
+project-checks: $(FINAL_DEF) $(FINAL_NETLIST)
+	@status=0; \
+	    tclsh scripts/vt_mix.tcl $(FINAL_DEF) $(SLVT_LIMIT_PCT) || status=1; \
+	    python3 scripts/check_chains.py --netlist $(FINAL_NETLIST) --chains $(FINAL_CHAINS) || status=1; \
+	    python3 scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST) --chains $(FINAL_CHAINS) \
+	        --work $(BUILD)/scan-shift || status=1; \
+	    $(MAKE) reset-x-rtl || status=1; \
+	    $(MAKE) reset-x-netlist XCHECK_NETLIST=$(FINAL_NETLIST) XCHECK_DIR=$(BUILD)/xcheck/final || status=1; \
+	    if [ $$status -ne 0 ]; then echo "project checks: FAIL"; exit 1; fi; echo "project checks: PASS"
+
+# Sign-off of the routed design, outside CI: the command, then the project's own checks
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST) views
+	@status=0; signoff run $(CONFIG) -j $(TOOL_THREADS) || status=1; \
+	    $(MAKE) project-checks || status=1; exit $$status
 
 clean-ci:
 	rm -rf $(BUILD)/ci-run $(BUILD)/ci-bench $(BUILD)/ci-equiv $(BUILD)/ci-early $(BUILD)/ci-place $(BUILD)/ci-pnr
