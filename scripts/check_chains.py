@@ -333,10 +333,13 @@ def trace(design, chain, scan_in, scan_out, enable):
             elements.append(("buffer", instance, True))
             net = netlist.pin_net(instance, "A")
         elif re.match(r"AND2x", cell):
-            if not design.enable_ok(netlist.pin_net(instance, "B"), "test_mode", False):
+            # Repair may swap the gate's inputs, so either pin can carry test_mode
+            opened = [pin for pin in ("A", "B")
+                      if design.enable_ok(netlist.pin_net(instance, pin), "test_mode", False)]
+            if not opened:
                 raise Failure(f"chain {chain}: output gate {instance} is not opened by test_mode")
             elements.append(("buffer", instance, False))
-            net = netlist.pin_net(instance, "A")
+            net = netlist.pin_net(instance, "B" if opened[0] == "A" else "A")
         elif re.match(r"D[HL]Lx", cell):
             elements.append(("lockup", instance, False))
             net = netlist.pin_net(instance, "D")
