@@ -345,31 +345,46 @@ foreach entry $ranked {
   set backwards [expr {!$backwards}]
 }
 
-# Equal pieces of the sequence, each ending away from a synchronizer's first stage
-set base [expr {$scan_stitch::count / $scan_stitch::chains}]
-set extra [expr {$scan_stitch::count % $scan_stitch::chains}]
-set start 0
-for {set piece 0} {$piece < $scan_stitch::chains} {incr piece} {
-  set size [expr {$base + ($piece < $extra)}]
-  set cells [lrange $sequence $start [expr {$start + $size - 1}]]
-  incr start $size
-  set tail [lindex $cells end]
-  if {$scan_stitch::first($tail)} {
-    set class [list $scan_stitch::edge($tail) $scan_stitch::root($tail) $scan_stitch::gate($tail)]
-    set traded 0
-    for {set k [expr {[llength $cells] - 2}]} {$k >= 0} {incr k -1} {
-      set other [lindex $cells $k]
-      if {!$scan_stitch::first($other) && [list $scan_stitch::edge($other) $scan_stitch::root($other) $scan_stitch::gate($other)] eq $class} {
-        lset cells $k $tail
-        lset cells end $other
-        set traded 1
-        break
-      }
-    }
-    if {!$traded} {
-      scan_stitch::fail "piece $piece can only end on the synchronizer stage [$scan_stitch::inst($tail) getName]"
+# A synchronizer's first stage may feed nothing but its second stage, so the sequence goes
+# straight from each first stage to the stage it feeds
+for {set j 0} {$j < $scan_stitch::count} {incr j} {
+  lassign [scan_stitch::source_of $scan_stitch::data($j)] kind object
+  if {$kind eq "inst" && [info exists scan_stitch::index([$object getName])]} {
+    set feeder $scan_stitch::index([$object getName])
+    if {$scan_stitch::first($feeder) && $feeder != $j} {
+      set scan_stitch::second($feeder) $j
+      set scan_stitch::follows($j) $feeder
     }
   }
+}
+set paired {}
+foreach i $sequence {
+  if {[info exists scan_stitch::follows($i)]} {
+    continue
+  }
+  lappend paired $i
+  if {[info exists scan_stitch::second($i)]} {
+    lappend paired $scan_stitch::second($i)
+  }
+}
+if {[llength $paired] != $scan_stitch::count} {
+  scan_stitch::fail "pairing the synchronizer stages lost cells: [llength $paired] of $scan_stitch::count"
+}
+set sequence $paired
+
+# Equal pieces of the sequence. A piece that would end on a first stage ends one cell earlier,
+# so the first stage leads the next piece, followed by its second stage.
+set start 0
+for {set piece 0} {$piece < $scan_stitch::chains} {incr piece} {
+  set end [expr {($piece + 1) * $scan_stitch::count / $scan_stitch::chains}]
+  if {$piece < $scan_stitch::chains - 1 && $scan_stitch::first([lindex $sequence [expr {$end - 1}]])} {
+    incr end -1
+  }
+  set cells [lrange $sequence $start [expr {$end - 1}]]
+  if {$scan_stitch::first([lindex $cells end])} {
+    scan_stitch::fail "piece $piece can only end on the synchronizer stage [$scan_stitch::inst([lindex $cells end]) getName]"
+  }
+  set start $end
   set scan_stitch::piece($piece) $cells
 }
 

@@ -75,12 +75,6 @@ scheme = "qualified"
 from = ["u_mbist.result_*"]
 reason = "BIST result fields, held still from before done rises and read by TCK only while the synchronized done flag is high"
 
-[[crossing]]
-scheme = "static"
-from = ["scan_in*"]
-modes = ["func", "capture", "bist"]
-reason = "scan inputs are held still outside scan shift, and scan_en = 0 deselects them at every flop"
-
 # The power grid's bump sources in signoff/kvc_slice.power.toml come from the layout
 [[rebuilt]]
 committed = "signoff/kvc_slice.power.toml"
