@@ -311,3 +311,11 @@ placement, was 0.87% on VDD and 1.04% on VSS.
      - 1.44%
    * - bumps 70.7 um apart
      - 2.1%
+
+RTL freeze
+==========
+
+The RTL is frozen after the first full pass, whose fixes were all in the scan stitch. From now on
+an RTL change needs a reason from a report, a review or a failing test. At the freeze the
+synthesized netlist has 49,687 cells in 8,313 um2 of standard cells beside 8,076 um2 of macros,
+and the routed block fills 52.8% of its 240.62 by 150.39 um core.

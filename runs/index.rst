@@ -49,3 +49,13 @@ estimated wires (no parasitics extracted). Each decisive run has a record beside
      - 
      - core 36,187, 51.16% used
      - ``002-placement.rst``
+   * - first full pass
+     - ``3d37bff``
+     - GDS, whole sign-off run
+     - +56.3
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 52.8% used
+     - ``003-first-full-pass.rst``

@@ -9,53 +9,60 @@ also carries the neighbouring collective engine's 256-bit pass-through bus, and 
 production test: 16 scan chains ordered by placement, March C memory BIST on all macros, and
 an IEEE 1149.1 TAP that starts BIST and reads its result.
 
-![Placed kvc_slice](doc/layout.png)
+![Routed kvc_slice](doc/layout.png)
 
-The placed design (240.6 x 150.4 um core): the lower macro row holds dense banks D0 to D3, the
+The routed block (240.6 x 150.4 um core): the lower macro row holds dense banks D0 to D3, the
 scale store and the outlier index, the upper row D4 to D7, and the outlier value macro stands
-upright at the east end across the pass-through channel.
+upright at the east end across the pass-through channel, which carries the bus on M6.
 
 ## Targets and results
 
-Figures come from commit `bccc5b4` (the RTL and flow as of that commit), from the runs named
-in the last column. The design is not signed off: the layout stops after placement (see
-Status).
+The design is not signed off. The whole sign-off run (`signoff run signoff/kvc_slice.toml`) was
+made on the layout of commit `3d37bff`; the scan stitch was then changed once for a crossing
+fault that run found, and `--only crossings,structure` passed on the new layout (commit
+`bca98a5`). Of that whole run, 23 checks had finished when this was written, and all of them
+passed apart from the crossing fault (and rows of the pending list that the pass made stale);
+`clocks`, `sdc`, `constrained`, `exceptions` and `goals` were still running. `clocks` passed in
+a separate run on a layout from the same scripts, and `sdc`, `constrained` and `exceptions` pass
+in CI's early run. Short excerpts are in `runs/003-first-full-pass.rst`.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock | 1.0 ns at SS 0.63 V 100 C, OCV 5%, 30 ps setup uncertainty | +52.5 ps worst setup slack after placement (no tree, estimated wires) | placement, `make place` |
-| size | about 50,000 cells, 11 macros | 49,807 cells after synthesis, 58,190 placed with scan, taps and port buffers | `make synth`, placement |
+| clock | 1.0 ns at SS 0.63 V 100 C, hold at FF, OCV 5%, uncertainty 30/8 ps | setup +56.3 ps (SS), hold +10.5 ps (FF), all four modes | sign-off `slack` |
+| clock tree | clock-pin slew at most 60 ps, port registers near the mean | slew 34.3 ps, clk port skew 42.1 ps (window 50) | sign-off `clocks` (separate run) |
+| size | about 50,000 cells, 11 macros | 49,687 cells at synthesis, 63,727 routed with scan, tree, hold and fill | sign-off `size`, finish stage |
 | write throughput | 495 vectors per 1,000 cycles (written for 64 lanes) | 250 (32 lanes: one vector every four cycles) | bench `+test=workload` |
 | read throughput | 495 vectors per 1,000 cycles (written for 64 lanes) | 250 | bench `+test=workload` |
 | pass-through latency | exactly 2 cycles | 2 | bench `+test=workload` |
 | read after write | at most 12 cycles | 4 | bench `+test=raw` |
-| BIST | under 12,000 cycles, reports macro and address | 11,271 cycles; each of the 11 macros' faults reported with macro and address | bench `+test=bist`, `+test=bist_fault` |
-| scan | 16 chains, longest at most 2% over the shortest | 16 chains of 1,046 to 1,047 cells (0.10%) | chain check on the placed netlist |
-| Vt mix | SLVT on at most 25% of cells | 5.6% | `scripts/vt_mix.tcl` on the placed DEF |
-| IR drop | 2.4% at the workload's power (3% at 1.25 times) | 0.87% VDD, 1.04% VSS on the floorplan at an assumed 80 mW | grid stage, `make pdn` |
-| utilization | 53% at the end, 1.6:1 outline | 51.16% after placement, 1.600 | floorplan check |
+| BIST | under 12,000 cycles, reports macro and address | 11,271 cycles; faults in each of the 11 macros reported with macro and address, on RTL and both netlists | bench `+test=bist`, `+test=bist_fault`, sign-off `gatesim` |
+| scan | 16 chains, longest at most 2% over the shortest | 16 chains of 1,046 to 1,047 cells (0.10%); shift simulation passes through every chain | `scripts/check_chains.py`, `scripts/scan_shift_sim.py` on the final netlist |
+| Vt mix | SLVT on at most 25% of cells | 2.1% | `scripts/vt_mix.tcl` on the final DEF |
+| IR drop | 2.4% at the workload's power (3% at 1.25 times) | 2.23% VDD, 1.41% VSS (SRAM power from the specification's figures, an estimate) | sign-off `ir` |
+| utilization | 53%, 1.6:1 outline | 52.8%, 1.600 | finish stage, floorplan check |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.85% lines, 99.7% branches; mutants pass | sign-off `coverage`, `mutants` |
 
 ## Status
 
 Closed:
-- specification (`doc/interface.rst`), plan (`doc/plan.rst`), review table (`doc/design_review.rst`)
+- specification (`doc/interface.rst`), plan (`doc/plan.rst`), review table (`doc/design_review.rst`),
+  integration and test notes (`doc/integration.rst`, `doc/test.rst`)
 - reference model (`model/`) and its golden vectors (`tests/cases/`)
-- the whole RTL at full size (`rtl/`), with `LANES` = 32 after the first synthesis
+- the whole RTL at full size (`rtl/`), with `LANES` = 32 after the first synthesis; RTL frozen
+  after the first full pass (see the plan)
 - the self-checking testbench (`tb/`), twelve runs, passing in Verilator and in the four-state
-  simulator, with mutants and coverage under the sign-off command
-- synthesis, constraints for the four modes, floorplan, power grid, scan swap and stitch, and
-  placement, with the checks that CI runs
-- equivalence of the placed, scan-stitched netlist with the RTL
-- the four-state reset check on the RTL and the placed netlist
+  simulator, on RTL and on the synthesized and final netlists
+- the flow from synthesis to GDS and the hand-off views (`make handoff`), and CI (`make ci`)
+- the project's own checks on the final layout (`make project-checks`): Vt mix, chains, scan
+  shift simulation, four-state reset check on RTL and final netlist
 
 Open:
-- clock tree, routing, GDS and the full sign-off run; until then every layout and timing
-  check of the sign-off command stands in `signoff/pending`
-- the throughput goals of the specification's limits assume 64 lanes; the requirements
-  accept 32 lanes with the throughput halved, so the locked limit misstates them and stays
-  pending
-- gate-level runs on the final netlist, the hand-off views (GDS, LEF, Liberty, SPEF), and
-  the scan shift simulation on the routed netlist
+- the specification's throughput goals of 495 vectors per 1,000 cycles assume 64 lanes; the
+  requirements accept 32 lanes with the throughput halved, so the locked limit misstates them and
+  they stay pending
+- a whole sign-off run on the current layout, recorded with `--record` in `runs/signoff.csv`
+- the SRAMs have only typical timing views and no layout in the kit, so their paths, power and
+  drop are estimates and they stand in the GDS as empty cells of their LEF's size
 
 ## Building
 
@@ -71,7 +78,9 @@ Verilator and the ASAP7 platform under `$FLOW_HOME`.
 | `make synth` | synthesis into `build/synth/` |
 | `make place` | floorplan, scan swap, grid, placement and scan stitch into `build/pnr/` |
 | `make equiv` | equivalence of the placed netlist with the RTL |
-| `make signoff` | the whole flow and `signoff run signoff/kvc_slice.toml` |
+| `make handoff` | clock tree, routing, ECO, finish, GDS and Liberty views into `build/pnr/results/` |
+| `make project-checks` | the project's own checks on the final layout |
+| `make signoff` | the whole flow, `signoff run signoff/kvc_slice.toml` and the project's own checks |
 
 `build/` is best made a link to a scratch folder before the first run. Every stage reruns
 when the content of its inputs changes.
