@@ -19,19 +19,23 @@ define backend_run
 		$(LAYPNR) -threads $(2) -no_splash -exit -log $(PNR_LOGS)/$(1).log flow/$(1).tcl
 endef
 
-$(PNR_RESULTS)/5_1_cts.def: $(PNR_RESULTS)/4_3_place.def $(BACKEND_COMMON) flow/cts.tcl
+$(eval $(call stamp_rule,cts,$(PNR_RESULTS)/4_3_place.def $(BACKEND_COMMON) flow/cts.tcl,$(PNR_THREADS) $(CTS_ARGS)))
+$(PNR_RESULTS)/5_1_cts.def: $(call pnr_stamp,cts)
 	$(call backend_run,cts,$(PNR_THREADS))
 
-$(PNR_RESULTS)/5_3_route.def: $(PNR_RESULTS)/5_1_cts.def $(BACKEND_COMMON) flow/route.tcl
+$(eval $(call stamp_rule,route,$(PNR_RESULTS)/5_1_cts.def $(BACKEND_COMMON) flow/route.tcl,$(ROUTE_THREADS)))
+$(PNR_RESULTS)/5_3_route.def: $(call pnr_stamp,route)
 	$(call backend_run,route,$(ROUTE_THREADS))
 
-$(PNR_RESULTS)/5_4_eco.def: $(PNR_RESULTS)/5_3_route.def $(BACKEND_COMMON) flow/eco.tcl
+$(eval $(call stamp_rule,eco,$(PNR_RESULTS)/5_3_route.def $(BACKEND_COMMON) flow/eco.tcl,$(ROUTE_THREADS)))
+$(PNR_RESULTS)/5_4_eco.def: $(call pnr_stamp,eco)
 	$(call backend_run,eco,$(ROUTE_THREADS))
 
 FINAL_FILES := $(addprefix $(PNR_RESULTS)/,6_final.def 6_final.v 6_final.spef 6_final_views.sdc kvc_slice.lef \
 	$(foreach mode,func shift capture bist,6_final_$(mode).sdc))
 
-$(FINAL_FILES) &: $(PNR_RESULTS)/5_4_eco.def $(BACKEND_COMMON) flow/finish.tcl
+$(eval $(call stamp_rule,finish,$(PNR_RESULTS)/5_4_eco.def $(BACKEND_COMMON) flow/finish.tcl,$(PNR_THREADS)))
+$(FINAL_FILES) &: $(call pnr_stamp,finish)
 	$(call backend_run,finish,$(PNR_THREADS))
 
 # The GDS, from the cells' own layouts. The SRAMs have none in the platform, so they stay
@@ -41,8 +45,9 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef)
 GDS_CELLS := $(foreach tag,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-$(PNR_RESULTS)/6_final.gds: $(PNR_RESULTS)/6_final.def flow/merge_gds.py
-	$(PYTHON_EXE) flow/merge_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+$(eval $(call stamp_rule,gds,$(PNR_RESULTS)/6_final.def flow/merge_gds.py $(GDS_LEFS) $(GDS_CELLS)))
+$(PNR_RESULTS)/6_final.gds: $(call pnr_stamp,gds)
+	$(PYTHON_EXE) flow/merge_gds.py --def $(PNR_RESULTS)/6_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --allow-empty '^fakeram' \
 		--out $@.part > $(PNR_LOGS)/gds.log 2>&1 || { cat $(PNR_LOGS)/gds.log; exit 1; }
 	@cat $(PNR_LOGS)/gds.log
@@ -51,7 +56,9 @@ $(PNR_RESULTS)/6_final.gds: $(PNR_RESULTS)/6_final.def flow/merge_gds.py
 # Timing views, one corner a session
 VIEW_CORNERS := slow typical fast
 
-$(PNR_RESULTS)/kvc_slice_%.lib: $(PNR_RESULTS)/6_final.def flow/views.tcl
+VIEW_INPUTS := $(addprefix $(PNR_RESULTS)/,6_final.def 6_final_views.sdc 6_final.spef) flow/settings.tcl flow/views.tcl
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call stamp_rule,views_$(corner),$(VIEW_INPUTS),$(PNR_THREADS))))
+$(PNR_RESULTS)/kvc_slice_%.lib: $(call pnr_stamp,views_%)
 	@mkdir -p $(PNR_REPORTS) $(PNR_LOGS)
 	RESULTS_DIR=$(PNR_RESULTS) REPORTS_DIR=$(PNR_REPORTS) VIEW_CORNER=$* NUM_CORES=$(PNR_THREADS) \
 		$(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit -log $(PNR_LOGS)/views_$*.log flow/views.tcl
