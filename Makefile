@@ -188,8 +188,10 @@ project-checks: $(FINAL_DEF) $(FINAL_NETLIST)
 	    if [ $$status -ne 0 ]; then echo "project checks: FAIL"; exit 1; fi; echo "project checks: PASS"
 
 # Sign-off of the routed design, outside CI: the command, then the project's own checks
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST) views
-	@status=0; signoff run $(CONFIG) -j $(TOOL_THREADS) || status=1; \
+	@status=0; signoff run $(CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	    $(MAKE) project-checks || status=1; exit $$status
 
 clean-ci:
