@@ -22,8 +22,12 @@ register is 24 bits long and shifts least significant bit first.
 5. On a fail, bits 5:2 give the macro, 13:6 the first failing address, 15:14 the data background
    and 18:16 the March element of the first failing read.
 
-A run takes 11,271 core cycles with idle ports (11.3 us at 1.0 GHz), so at 20 MHz TCK about 230
-TCK cycles. Every stored vector is undefined after BIST. A core reset during a run ends it, and
+Every macro word holds one vector, and its address is the vector's row ``{kind, slot}``. A failing
+address of 0x93, for example, is the value (kind 1) of token slot 19. In a dense bank a stuck bit
+can then show as one wrong channel among that bank's 16 when the slot is read through the port.
+
+A run takes 11,271 core cycles with idle ports (11.3 us at 1.0 GHz), or about 565 cycles of
+the 50 MHz TCK. Every stored vector is undefined after BIST. A core reset during a run ends it, and
 the status then reads "not run".
 
 .. list-table:: Macro numbers
@@ -93,3 +97,38 @@ every chain's cells in order, each cell's clock, edge and clock gate, the invers
 (``unload_inverted``), and the lockup latches. ``scripts/check_chains.py`` checks a netlist
 against it, and ``scripts/scan_shift_sim.py`` flushes every chain and shifts one pattern through
 it in simulation.
+
+Mutants the bench can't catch
+=============================
+
+The sign-off mutant check runs the whole testbench on mutants drawn from the RTL. Two survivors
+of its default draw change nothing that the interface specification defines, so a test that
+caught them would test the RTL rather than the specification. Both stay open, and the check's
+bars leave room for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no port shows it
+   * - 12
+     - ``kvc_read_egress.sv`` line 67: ``spare_valid || arrive`` stuck at 1, so ``main_load``
+       is ``drain`` alone
+     - The output register also loads in cycles that bring no beat, and each of those cycles
+       leaves ``rd_valid`` low. Only ``rd_data`` and ``rd_beat`` change, and only while
+       ``rd_valid`` is low, where the interface leaves them free. The real RTL changes them there
+       too, around a core reset. Every delivered beat is unchanged.
+   * - 92
+     - ``kvc_mbist.sv`` line 254: ``result_background`` loads in every cycle but LOAD, instead of
+       in LOAD alone
+     - The register then follows the first failure's background one cycle late. It differs from
+       the real one only during a run and in the REPORT cycle, while done is still low. The TAP
+       shows the failure fields only while its synchronized done flag is high, so every capture
+       reads the same value.
+
+We checked both in simulation, with each mutant applied by hand and probes on the internal
+signals. Over all twelve runs the mutated ``result_background`` differs from the real one in
+21,998 cycles, none of them while the TAP's synchronized done flag is high. The mutated read port
+changes ``rd_data`` or ``rd_beat`` in 15,230 cycles with ``rd_valid`` low, against 70 for the real
+RTL, and every run passes.
