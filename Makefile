@@ -91,7 +91,7 @@ bench:
 	@diff <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))') \
 	    <(grep -v '^[[:space:]]*$$' tb/kvc_tb.f) > /dev/null \
 	    || { echo "design.json lists other testbench files than tb/kvc_tb.f"; exit 1; }
-	signoff run $(CONFIG) -j $(TOOL_THREADS) --out $(BENCH_DIR) --only lock,design,bench,mutants
+	signoff run $(CONFIG) -j $(TOOL_THREADS) --out $(BENCH_DIR) --only lock,design,bench,coverage,mutants
 
 model:
 	python3 -m unittest discover -s model
@@ -163,7 +163,7 @@ flow-checks: $(PLACED_DEF)
 	    grep -E "^placed_check:" $(FLOW_CHECK_DIR)/checks.log || true; exit $$status
 
 # Continuous integration
-CI_STEPS := bench:20 model:2 synth:10 vt-synth:2:synth place:25:synth flow-checks:5:place vt-placed:2:place \
+CI_STEPS := bench:45 model:2 synth:10 vt-synth:2:synth place:25:synth flow-checks:5:place vt-placed:2:place \
     equiv:25:place early:20:place floorplan-check:5:place
 
 ci:

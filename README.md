@@ -72,8 +72,8 @@ Verilator and the ASAP7 platform under `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench with mutants, model checks, synthesis, layout through placement with its checks, equivalence, the early sign-off run, the floorplan check |
-| `make bench` | `signoff run --only lock,design,bench,mutants` |
+| `make ci` | the test command: bench with coverage and mutants, model checks, synthesis, layout through placement with its checks, equivalence, the early sign-off run, the floorplan check |
+| `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make sim TEST=raw` | one bench run in the four-state simulator |
 | `make synth` | synthesis into `build/synth/` |
 | `make place` | floorplan, scan swap, grid, placement and scan stitch into `build/pnr/` |
