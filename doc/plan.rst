@@ -318,4 +318,6 @@ RTL freeze
 The RTL is frozen after the first full pass, whose fixes were all in the scan stitch. From now on
 an RTL change needs a reason from a report, a review or a failing test. At the freeze the
 synthesized netlist has 49,687 cells in 8,313 um2 of standard cells beside 8,076 um2 of macros,
-and the routed block fills 52.8% of its 240.62 by 150.39 um core.
+and the routed block fills 52.8% of its 240.62 by 150.39 um core. The outline now stands in the
+sign-off configuration as goals on the core's width and height, with utilization held between 52
+and 54%, so a run on a layout of another size fails.

@@ -4,7 +4,9 @@ Runs
 
 One row per run that reached a stage worth recording. Slack is worst setup slack at SS with
 5% OCV and 30 ps setup uncertainty, as the stage's own timer reports it; "est." marks
-estimated wires (no parasitics extracted). Each decisive run has a record beside this file.
+estimated wires (no parasitics extracted). Each decisive run has a record beside this file. ``signoff.csv`` is
+generated: the sign-off command writes it on ``make signoff SIGNOFF_FLAGS=--record``, and later
+runs compare their main figures with it.
 
 .. list-table::
    :header-rows: 1
@@ -59,3 +61,13 @@ estimated wires (no parasitics extracted). Each decisive run has a record beside
      - 0
      - 52.8% used
      - ``003-first-full-pass.rst``
+   * - whole sign-off run, recorded
+     - ``5ef4733``
+     - GDS, whole sign-off run
+     - +44.7
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 52.7% used
+     - ``004-recorded-signoff.rst``

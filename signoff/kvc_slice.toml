@@ -79,3 +79,19 @@ reason = "BIST result fields, held still from before done rises and read by TCK 
 [[rebuilt]]
 committed = "signoff/kvc_slice.power.toml"
 built = "build/pnr/results/power_sources.toml"
+
+# Outline at RTL freeze: the core is 240.624 x 150.39 um (1.6 to 1), sized for 53% utilization
+[[goal]]
+figure = "core_width_um"
+min = 240.6
+max = 240.7
+
+[[goal]]
+figure = "core_height_um"
+min = 150.3
+max = 150.4
+
+[[goal]]
+figure = "utilisation_pct"
+min = 52.0
+max = 54.0

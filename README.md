@@ -17,20 +17,18 @@ upright at the east end across the pass-through channel, which carries the bus o
 
 ## Targets and results
 
-The design is not signed off. The whole sign-off run (`signoff run signoff/kvc_slice.toml`) was
-made on the layout of commit `3d37bff`; the scan stitch was then changed once for a crossing
-fault that run found, and `--only crossings,structure` passed on the new layout (commit
-`bca98a5`). Of that whole run, 23 checks had finished when this was written, and all of them
-passed apart from the crossing fault (and rows of the pending list that the pass made stale);
-`clocks`, `sdc`, `constrained`, `exceptions` and `goals` were still running. `clocks` passed in
-a separate run on a layout from the same scripts, and `sdc`, `constrained` and `exceptions` pass
-in CI's early run. Short excerpts are in `runs/003-first-full-pass.rst`.
+The design is not signed off: the whole sign-off run (`signoff run signoff/kvc_slice.toml`,
+through `make signoff SIGNOFF_FLAGS=--record`) on the layout of commit `5ef4733` passed 28
+checks in all four modes, and its one open item is the pair of throughput goals below, which
+stand in `signoff/pending` because the specification's figure assumes 64 lanes. Its figures are
+recorded in `runs/signoff.csv` by that run, and short excerpts are in `runs/004-recorded-signoff.rst`.
+The figures below come from that run unless the last column says otherwise.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock | 1.0 ns at SS 0.63 V 100 C, hold at FF, OCV 5%, uncertainty 30/8 ps | setup +56.3 ps (SS), hold +10.5 ps (FF), all four modes | sign-off `slack` |
-| clock tree | clock-pin slew at most 60 ps, port registers near the mean | slew 34.3 ps, clk port skew 42.1 ps (window 50) | sign-off `clocks` (separate run) |
-| size | about 50,000 cells, 11 macros | 49,687 cells at synthesis, 63,727 routed with scan, tree, hold and fill | sign-off `size`, finish stage |
+| clock | 1.0 ns at SS 0.63 V 100 C, hold at FF, OCV 5%, uncertainty 30/8 ps | setup +44.7 ps (SS), hold +9.7 ps (FF), all four modes | sign-off `slack` |
+| clock tree | clock-pin slew at most 60 ps, port registers near the mean | slew 27.6 ps, clk port skew 47.2 ps (window 50) | sign-off `clocks` |
+| size | about 50,000 cells, 11 macros | 49,687 cells at synthesis, 64,133 placed with scan, tree, hold and fill | sign-off `size`, `placement` |
 | write throughput | 495 vectors per 1,000 cycles (written for 64 lanes) | 250 (32 lanes: one vector every four cycles) | bench `+test=workload` |
 | read throughput | 495 vectors per 1,000 cycles (written for 64 lanes) | 250 | bench `+test=workload` |
 | pass-through latency | exactly 2 cycles | 2 | bench `+test=workload` |
@@ -38,9 +36,10 @@ in CI's early run. Short excerpts are in `runs/003-first-full-pass.rst`.
 | BIST | under 12,000 cycles, reports macro and address | 11,271 cycles; faults in each of the 11 macros reported with macro and address, on RTL and both netlists | bench `+test=bist`, `+test=bist_fault`, sign-off `gatesim` |
 | scan | 16 chains, longest at most 2% over the shortest | 16 chains of 1,046 to 1,047 cells (0.10%); shift simulation passes through every chain | `scripts/check_chains.py`, `scripts/scan_shift_sim.py` on the final netlist |
 | Vt mix | SLVT on at most 25% of cells | 2.1% | `scripts/vt_mix.tcl` on the final DEF |
-| IR drop | 2.4% at the workload's power (3% at 1.25 times) | 2.23% VDD, 1.41% VSS (SRAM power from the specification's figures, an estimate) | sign-off `ir` |
-| utilization | 53%, 1.6:1 outline | 52.8%, 1.600 | finish stage, floorplan check |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.85% lines, 99.7% branches; mutants pass | sign-off `coverage`, `mutants` |
+| IR drop | 2.4% at the workload's power (3% at 1.25 times) | 2.31% VDD, 1.57% VSS (SRAM power from the specification's figures, an estimate) | sign-off `ir` |
+| power | | 97.7 mW at TT on the workload, 65.2 mW of it in the SRAMs (an estimate) | sign-off `power` |
+| utilization | 53%, 1.6:1 outline | 52.7%, 1.600 | sign-off `placement`, floorplan check |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.85% lines, 99.7% branches; 29 of 30 and 19 of 20 caught | sign-off `coverage`, `mutants` (`--only` run on commit `03d172f`) |
 
 ## Status
 
@@ -55,12 +54,17 @@ Closed:
 - the flow from synthesis to GDS and the hand-off views (`make handoff`), and CI (`make ci`)
 - the project's own checks on the final layout (`make project-checks`): Vt mix, chains, scan
   shift simulation, four-state reset check on RTL and final netlist
+- a whole sign-off run in all four modes at SS and FF on the layout of `5ef4733`, recorded in
+  `runs/signoff.csv` (written by `signoff run --record`); every check passed but the throughput
+  goals below and the record check, which failed only on the pending row that the run made stale
+- the outline, held by goals in `signoff/kvc_slice.toml` since RTL freeze
 
 Open:
 - the specification's throughput goals of 495 vectors per 1,000 cycles assume 64 lanes; the
   requirements accept 32 lanes with the throughput halved, so the locked limit misstates them and
   they stay pending
-- a whole sign-off run on the current layout, recorded with `--record` in `runs/signoff.csv`
+- mutants 12 and 92 of the sign-off's default draw survive: they change only outputs that the
+  interface leaves free, as `doc/test.rst` explains
 - the SRAMs have only typical timing views and no layout in the kit, so their paths, power and
   drop are estimates and they stand in the GDS as empty cells of their LEF's size
 
@@ -80,7 +84,8 @@ Verilator and the ASAP7 platform under `$FLOW_HOME`.
 | `make equiv` | equivalence of the placed netlist with the RTL |
 | `make handoff` | clock tree, routing, ECO, finish, GDS and Liberty views into `build/pnr/results/` |
 | `make project-checks` | the project's own checks on the final layout |
-| `make signoff` | the whole flow, `signoff run signoff/kvc_slice.toml` and the project's own checks |
+| `make signoff` | the whole flow, `signoff run signoff/kvc_slice.toml` and the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make routed-picture` | draws the final layout into `doc/layout.png` |
 
 `build/` is best made a link to a scratch folder before the first run. Every stage reruns
 when the content of its inputs changes.
