@@ -132,3 +132,39 @@ signals. Over all twelve runs the mutated ``result_background`` differs from the
 21,998 cycles, none of them while the TAP's synchronized done flag is high. The mutated read port
 changes ``rd_data`` or ``rd_beat`` in 15,230 cycles with ``rd_valid`` low, against 70 for the real
 RTL, and every run passes.
+
+Faults planted in the project's own checks
+==========================================
+
+The checks that the sign-off command doesn't make are the project's own scripts. Each one must
+fail on a broken input, so the sign-off configuration lists a fault for each, and the command's
+``faults`` check plants it in a copy of the project and its build and runs the script there. The
+inputs are in ``tests/cases/faults/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - what is broken
+     - script that must fail
+   * - ``chain_cell_skipped``
+     - the final netlist bypasses cell 500 of chain 5 (``skip_scan_cell.py``)
+     - ``scripts/check_chains.py``
+   * - ``shift_cell_skipped``
+     - the same netlist
+     - ``scripts/scan_shift_sim.py``
+   * - ``slvt_everywhere``
+     - every RVT cell of the final DEF becomes SLVT
+     - ``scripts/vt_mix.tcl``
+   * - ``rd_valid_unreset``
+     - ``rd_valid`` keeps its value in reset
+     - the four-state reset check on the RTL
+   * - ``outline_target``
+     - the outline target becomes 2 to 1
+     - ``scripts/check_floorplan.tcl`` (outline)
+   * - ``utilization_target``
+     - the utilization target becomes 65%
+     - ``scripts/check_floorplan.tcl`` (utilization)
+
+``signoff run signoff/kvc_slice.toml --only faults`` on the layout of commit ``5dc24bc`` caught all
+six in 7.5 minutes. A whole sign-off run includes them.

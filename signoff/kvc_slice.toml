@@ -95,3 +95,42 @@ max = 150.4
 figure = "utilisation_pct"
 min = 52.0
 max = 54.0
+
+# The project's own checks, each shown to fail on a planted fault
+[[fault]]
+name = "chain_cell_skipped"
+build = "python3 tests/cases/faults/skip_scan_cell.py build/pnr/results/6_final.v build/pnr/results/chains.json"
+command = "python3 scripts/check_chains.py --netlist build/pnr/results/6_final.v --chains build/pnr/results/chains.json"
+says = "FAIL chain 5"
+needs = ["build/pnr/results/6_final.v", "build/pnr/results/chains.json"]
+
+[[fault]]
+name = "shift_cell_skipped"
+build = "python3 tests/cases/faults/skip_scan_cell.py build/pnr/results/6_final.v build/pnr/results/chains.json"
+command = "python3 scripts/scan_shift_sim.py --netlist build/pnr/results/6_final.v --chains build/pnr/results/chains.json --work build/fault-shift"
+says = "FAIL flush chain 5"
+needs = ["build/pnr/results/6_final.v", "build/pnr/results/chains.json"]
+
+[[fault]]
+name = "slvt_everywhere"
+build = "sed -i 's/_ASAP7_75t_R /_ASAP7_75t_SL /' build/pnr/results/6_final.def"
+command = "tclsh scripts/vt_mix.tcl build/pnr/results/6_final.def 25"
+says = "vt_mix: FAIL"
+needs = ["build/pnr/results/6_final.def"]
+
+[[fault]]
+patch = "tests/cases/faults/rd_valid_unreset.patch"
+command = "make reset-x-rtl"
+says = "reset X check of rtl: FAIL"
+
+[[fault]]
+patch = "tests/cases/faults/outline_target.patch"
+command = "env CHECK_DEF=build/pnr/results/4_3_place.def CHECK_REPORT=build/fault-floorplan.rpt openroad -no_splash -exit scripts/check_floorplan.tcl"
+says = "FAIL outline"
+needs = ["build/pnr/results/4_3_place.def"]
+
+[[fault]]
+patch = "tests/cases/faults/utilization_target.patch"
+command = "env CHECK_DEF=build/pnr/results/4_3_place.def CHECK_REPORT=build/fault-floorplan.rpt openroad -no_splash -exit scripts/check_floorplan.tcl"
+says = "FAIL utilization"
+needs = ["build/pnr/results/4_3_place.def"]
