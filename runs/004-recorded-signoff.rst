@@ -68,4 +68,5 @@ black boxes of their LEF's size in the GDS and in LVS.
 
 The bench was extended after this run (``bist_fault`` reads the faulty row back through the
 ports). That bench passed ``--only lock,design,bench,coverage,mutants`` with 29 of 30 and 19 of
-20 mutants caught; its gate-level runs are recorded in the README.
+20 mutants caught, and ``--only bench,gatesim`` on the synthesized and final netlists of this
+layout (24 of 24 items, commit ``03d172f``).
