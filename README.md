@@ -65,6 +65,8 @@ Open:
   they stay pending
 - mutants 12 and 92 of the sign-off's default draw survive: they change only outputs that the
   interface leaves free, as `doc/test.rst` explains
+- the clk port registers lie 47.2 ps from the mean arrival at SS, inside the 50 ps window by
+  only 2.8 ps, because the write port's input registers are clocked 30 ps early for hold
 - the SRAMs have only typical timing views and no layout in the kit, so their paths, power and
   drop are estimates and they stand in the GDS as empty cells of their LEF's size
 
