@@ -63,8 +63,10 @@ goals stay open for the reason given in ``signoff/pending``: the specification's
 
 The worst setup path runs inside the quantizer (``s2_partial`` to ``field_code``). The clk port
 registers now sit 2.8 ps inside their 50 ps window at SS, which leaves little room for another
-tree. DRC ran on 80 of the 400 windows of the die, as the command draws them, and the SRAMs are
-black boxes of their LEF's size in the GDS and in LVS.
+tree. DRC runs on 80 of the 400 windows of the die, as the command draws them. Four more draws
+(``--only drc --seed`` 2 to 5, about 15 minutes each) passed as well, but the windows of the
+five draws may overlap, so the whole die has not been shown clean. The SRAMs are black boxes
+of their LEF's size in the GDS and in LVS.
 
 The bench was extended after this run (``bist_fault`` reads the faulty row back through the
 ports). That bench passed ``--only lock,design,bench,coverage,mutants`` with 29 of 30 and 19 of

@@ -67,6 +67,8 @@ Open:
   interface leaves free, as `doc/test.rst` explains
 - the clk port registers lie 47.2 ps from the mean arrival at SS, inside the 50 ps window by
   only 2.8 ps, because the write port's input registers are clocked 30 ps early for hold
+- DRC runs on sampled windows: the recorded run and four more draws (`--seed` 2 to 5) of 80 of
+  the 400 windows each passed, which does not cover the whole die
 - the SRAMs have only typical timing views and no layout in the kit, so their paths, power and
   drop are estimates and they stand in the GDS as empty cells of their LEF's size
 
