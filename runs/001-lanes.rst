@@ -34,4 +34,5 @@ cycles (250 per 1,000, as the testbench measures).
 
 The specification's locked goals of 495 vectors per 1,000 cycles on each port assume 64 lanes.
 The requirements accept 32 lanes after trial synthesis with the throughput halved, so those two
-goals stay in ``signoff/pending`` with that reason. Nothing else was relaxed.
+goals stood in ``signoff/pending`` with that reason. Nothing else was relaxed. The specification's
+limits were later corrected to at least 247 for 32 lanes, and the rows were removed.

@@ -19,7 +19,7 @@ runs compare their main figures with it.
      - hold (ps)
      - overflow
      - DRC
-     - area (um2)
+     - size (cells, cell area or core use)
      - record
    * - first synthesis, 64 lanes
      - ``c07324e``
@@ -29,7 +29,7 @@ runs compare their main figures with it.
      - not timed
      - 
      - 
-     - 12,798 cells
+     - 83,255 cells, 12,798 um2
      - ``001-lanes.rst``
    * - synthesis, 32 lanes
      - ``a42ecfa``
@@ -39,7 +39,7 @@ runs compare their main figures with it.
      - not timed
      - 
      - 
-     - 8,313 cells
+     - 49,807 cells, 8,313 um2
      - ``001-lanes.rst``
    * - first placement, 32 lanes
      - ``bccc5b4``
@@ -49,7 +49,7 @@ runs compare their main figures with it.
      - not timed
      - 0.094 (placer)
      - 
-     - core 36,187, 51.16% used
+     - core 36,187 um2, 51.16% used
      - ``002-placement.rst``
    * - first full pass
      - ``3d37bff``

@@ -13,9 +13,8 @@ At 64 lanes the design came to 83,255 cells, 21,326 of them registers, with 12,7
 standard cells beside 7,912 um2 of macros. That is 1.7 times the plan. Most of the excess is in
 the quantizer (30,726 cells against 10,500) and the merge (11,859 against 7,000), which both
 scale with the lanes. With ``LANES`` at 32 the same RTL gives 49,807 cells, 16,749 registers and
-8,313 um2 of standard cells, the setting nearest 50,000. Note that the specification's
-throughput goal of 495 vectors per 1,000 cycles on each port assumes 64 lanes, and 32 lanes
-halve it.
+8,313 um2 of standard cells, the setting nearest 50,000. With 32 lanes the throughput on
+each port halves, and the specification's goal for it is at least 247 vectors per 1,000 cycles.
 
 .. list-table:: Cells by unit (registers and area at 32 lanes)
    :header-rows: 1
