@@ -21,7 +21,8 @@ ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLVT_LIMIT_PCT := 25
 
 FORCE:
-.PHONY: FORCE synth synth-counts vt-synth vt-placed sim bench model equiv early flow-checks ci power-sources signoff project-checks clean-ci
+.PHONY: FORCE synth synth-counts vt-synth vt-placed sim bench model equiv early flow-checks ci power-sources signoff project-checks \
+    handoff-set clean-ci
 
 include tools/tools.mk
 
@@ -186,6 +187,21 @@ project-checks: $(FINAL_DEF) $(FINAL_NETLIST)
 	    $(MAKE) reset-x-rtl || status=1; \
 	    $(MAKE) reset-x-netlist XCHECK_NETLIST=$(FINAL_NETLIST) XCHECK_DIR=$(BUILD)/xcheck/final || status=1; \
 	    if [ $$status -ne 0 ]; then echo "project checks: FAIL"; exit 1; fi; echo "project checks: PASS"
+
+# Hand-off set: the views under the block's own names, the chain description, and views.txt with
+# each file's sha256, the checkout's commit and the sign-off report's verdict
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_VIEWS := $(FINAL_GDS) $(foreach corner,slow typical fast,$(PNR_RESULTS)/$(TOP)_$(corner).lib)
+SIGNOFF_REPORT ?= $(BUILD)/signoff/$(TOP)/report.json
+
+handoff: handoff-set
+
+handoff-set: $(HANDOFF_VIEWS) $(FINAL_DEF) $(FINAL_NETLIST)
+	@mkdir -p $(HANDOFF_DIR)
+	python3 scripts/chain_description.py --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) --chains $(FINAL_CHAINS) \
+	    --out $(HANDOFF_DIR)/$(TOP)_chains.csv
+	python3 scripts/handoff_views.py --results $(PNR_RESULTS) --chains $(HANDOFF_DIR)/$(TOP)_chains.csv \
+	    --out $(HANDOFF_DIR) --signoff-report $(SIGNOFF_REPORT)
 
 # Sign-off of the routed design, outside CI: the command, then the project's own checks
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.

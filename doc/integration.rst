@@ -9,28 +9,211 @@ edge. This note covers what the chip team needs beyond the interface specificati
 Views
 =====
 
-``make handoff`` builds the hand-off views from the routed block into ``build/pnr/results/``. Each
-Liberty file is written in a session with one corner loaded, from constraints without a driving
-cell, so that a corner's view never carries another corner's delays. The SRAM macros have only a
-typical timing view, so every figure that rests on them is an estimate.
+``make handoff`` builds the views from the routed block and collects them in ``build/handoff/``
+under the block's own names. The views are copied, not linked, so a later layout run cannot change
+a set that has been handed over. The last step, ``make handoff-set``, also writes the scan chain
+description and ``views.txt``, which lists every file with its size and SHA-256, the commit of the
+checkout and whether it had local changes, and the verdict of the sign-off report with whether
+that run read the same GDS and DEF. Each Liberty file is written in a session with one corner
+loaded, from constraints without a driving cell, so that a corner's view never carries another
+corner's delays.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - use
-   * - GDS, with the macros merged
+     - file in ``build/handoff/``
+     - built by
+     - corner or mode
+     - left out or approximate
+   * - GDS
      - the chip's stream
+     - ``kvc_slice.gds``
+     - ``make gds``
+     - all
+     - the SRAMs are empty boxes of their LEF's size, because the kit has no layout for them
    * - LEF abstract
      - placement and routing at the chip level
-   * - Liberty at SS, TT and FF
+     - ``kvc_slice.lef``
+     - ``make finish``
+     - all
+     - nothing
+   * - Liberty
      - chip timing
+     - ``kvc_slice_slow.lib``, ``kvc_slice_typical.lib``, ``kvc_slice_fast.lib``
+     - ``make views``
+     - SS, TT, FF
+     - SRAM paths at SS and FF use the SRAMs' typical timing, and clock-to-output arcs carry no
+       on-chip-variation derate (see below)
    * - netlist, scan stitched
      - simulation and equivalence at the chip level
+     - ``kvc_slice.v``
+     - ``make finish``
+     - all
+     - tap, filler and decap cells, which have no logic
    * - SPEF
      - flat timing of the chip with the block's parasitics
-   * - SDC for each mode
-     - the block's constraints, ``constraints/``
+     - ``kvc_slice_slow.spef``, ``kvc_slice_typical.spef``, ``kvc_slice_fast.spef``
+     - ``make finish``
+     - SS, TT, FF
+     - the three files are one extraction, since the kit has a single set of extraction rules
+   * - SDC
+     - the block's constraints in each mode
+     - ``kvc_slice_func.sdc``, ``kvc_slice_shift.sdc``, ``kvc_slice_capture.sdc``,
+       ``kvc_slice_bist.sdc``
+     - ``make finish``
+     - one file for each mode
+     - written for the block alone, with port delays counted from a register's clock pin inside
+       the block (``-reference_pin``)
+   * - scan chains
+     - test pattern generation
+     - ``kvc_slice_chains.csv``
+     - ``make handoff-set``
+     - shift
+     - nothing (the columns are described in ``doc/test.rst``)
+   * - list of the set
+     - checking what was handed over
+     - ``views.txt``
+     - ``make handoff-set``
+     - all
+     - nothing
+
+The SRAM macros have only a typical timing and power view in the kit. Every timing figure that
+runs through an SRAM, the block's power and its static drop therefore rest on typical data at
+every corner and are estimates. The timing constraints give the SRAM cells twice the on-chip
+derate of the logic for this reason.
+
+The two scripts behind ``make handoff-set`` can be run by hand on any results folder::
+
+    python3 scripts/chain_description.py --netlist build/pnr/results/6_final.v \
+        --def build/pnr/results/6_final.def --chains build/pnr/results/chains.json \
+        --out build/handoff/kvc_slice_chains.csv
+    python3 scripts/handoff_views.py --results build/pnr/results \
+        --chains build/handoff/kvc_slice_chains.csv --out build/handoff \
+        --signoff-report build/signoff/kvc_slice/report.json
+
+Both stop with ``FAIL`` and a non-zero exit on a missing file. The chain description also fails
+when a chain cannot be traced through the netlist, when the DEF has a line it cannot read, or
+when the traced order differs from ``chains.json``.
+
+Liberty against sign-off timing
+-------------------------------
+
+We check the SS Liberty against static timing of the routed netlist itself. The sign-off run keeps
+only each endpoint's slack and its worst paths, so ``scripts/liberty_vs_signoff.py`` runs a timing
+session of its own (``scripts/port_timing.tcl``) on ``6_final.v``, ``6_final.spef`` and the
+functional SDC at SS, with the sign-off conditions: a BUFx4 driving each input, 10 fF on each
+output, the on-chip derates and propagated clocks. It turns each port's worst path into the figure
+the Liberty states, measured from the clock pin (setup and hold at the port, or clock to output),
+and reads the Liberty's tables at the same clock and data slews. The worse of the rising and
+falling transitions is shown on both sides. The sign-off run extracts its own parasitics and picks
+its own reference register for the port budgets, so its slacks are not the session's (the worst
+setup slack in the functional mode at SS is 44.7 ps there and 36.2 ps in the session). The figures
+in the table do not depend on the reference register.
+
+The figures below come from **the layout in build/pnr at the time of writing** (placeholder, to be
+replaced by the signed-off run). That layout's GDS has SHA-256
+``ad50f1f1424f0370d326ce0ec2df34e3b035fbd066fec56c32b7288867c6d4f0``, the one that
+``build/signoff/kvc_slice/report.json`` read, and the table was generated at commit ``345c3dc``.
+It is rewritten with::
+
+    python3 scripts/liberty_vs_signoff.py --results build/pnr/results --work build/liberty-check
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - check
+     - clock
+     - Liberty (ps)
+     - timing session (ps)
+     - difference (ps)
+   * - ``wr_data[0]``
+     - setup
+     - ``clk``
+     - -98.4
+     - -96.0
+     - +2.4
+   * - ``wr_data[0]``
+     - hold
+     - ``clk``
+     - 210.3
+     - 206.8
+     - -3.5
+   * - ``rd_data[0]``
+     - clock to output, max
+     - ``clk``
+     - 592.8
+     - 622.7
+     - +29.9
+   * - ``rd_data[0]``
+     - clock to output, min
+     - ``clk``
+     - 546.7
+     - 519.7
+     - -26.9
+   * - ``pt_in_data[0]``
+     - setup
+     - ``clk``
+     - -113.1
+     - -111.5
+     - +1.6
+   * - ``pt_in_data[0]``
+     - hold
+     - ``clk``
+     - 215.5
+     - 213.1
+     - -2.4
+   * - ``pt_out_data[0]``
+     - clock to output, max
+     - ``clk``
+     - 570.1
+     - 601.2
+     - +31.1
+   * - ``pt_out_data[0]``
+     - clock to output, min
+     - ``clk``
+     - 540.2
+     - 515.2
+     - -25.0
+   * - ``tms``
+     - setup
+     - ``tck``
+     - 197.6
+     - 198.3
+     - +0.7
+   * - ``tms``
+     - hold
+     - ``tck``
+     - -10.7
+     - -11.6
+     - -0.9
+   * - ``tdo``
+     - clock to output, max (falling edge)
+     - ``tck``
+     - 284.8
+     - 300.5
+     - +15.7
+   * - ``tdo``
+     - clock to output, min (falling edge)
+     - ``tck``
+     - 262.1
+     - 250.4
+     - -11.8
+
+Setup and hold agree within 4 ps. We have not traced the few picoseconds left, which are of the
+size that reading the Liberty's tables linearly between their index points gives. The negative
+setup and large hold on the core inputs are expected, because an input reaches its register
+through a few gates while the clock takes about 370 ps to reach the registers at SS.
+
+The clock-to-output figures differ by about 5%, because the Liberty's output arcs are nominal
+while its setup and hold already include the derates of ``constraints/kvc_clocks.sdc``. The
+session stretches the maximum by 1.05 and shrinks the minimum by 0.95. With the derates taken out
+of the session, every output agrees with the Liberty within 2.5 ps and the inputs move 10 to 28 ps
+away from it. The chip's timing must therefore derate the block's cell delays as it derates any
+other cell. Without that derate the block's outputs would appear up to 31 ps early for setup and
+27 ps late for hold at SS.
 
 Clocks, resets and modes
 ========================

@@ -134,3 +134,10 @@ patch = "tests/cases/faults/utilization_target.patch"
 command = "env CHECK_DEF=build/pnr/results/4_3_place.def CHECK_REPORT=build/fault-floorplan.rpt openroad -no_splash -exit scripts/check_floorplan.tcl"
 says = "FAIL utilization"
 needs = ["build/pnr/results/4_3_place.def"]
+
+[[fault]]
+name = "chain_cells_swapped"
+build = "python3 tests/cases/faults/swap_chain_cells.py build/pnr/results/6_final.v build/pnr/results/chains.json build/pnr/results/6_final.v"
+command = "python3 scripts/chain_description.py --netlist build/pnr/results/6_final.v --def build/pnr/results/6_final.def --chains build/pnr/results/chains.json --out build/fault-chains/kvc_slice_chains.csv"
+says = "FAIL chain 3"
+needs = ["build/pnr/results/6_final.v", "build/pnr/results/6_final.def", "build/pnr/results/chains.json"]

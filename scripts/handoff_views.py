@@ -1,0 +1,153 @@
+#!/usr/bin/env python3
+"""Hand-off set of kvc_slice: the layout's views copied into one folder and listed in views.txt."""
+
+import argparse
+import hashlib
+import json
+import os
+import shutil
+import subprocess
+import sys
+
+TOP = "kvc_slice"
+CORNERS = [("slow", "SS"), ("typical", "TT"), ("fast", "FF")]
+MODES = ["func", "shift", "capture", "bist"]
+
+
+class Failure(Exception):
+    pass
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def views(results, chains):
+    """(name in the hand-off set, source, what it is)"""
+    listed = [(f"{TOP}.gds", os.path.join(results, "6_final.gds"), "layout, SRAMs as empty boxes of their LEF size"),
+              (f"{TOP}.lef", os.path.join(results, f"{TOP}.lef"), "abstract"),
+              (f"{TOP}.v", os.path.join(results, "6_final.v"), "final netlist, scan stitched")]
+    for corner, tag in CORNERS:
+        listed.append((f"{TOP}_{corner}.lib", os.path.join(results, f"{TOP}_{corner}.lib"), f"timing model at {tag}"))
+    for corner, tag in CORNERS:
+        listed.append((f"{TOP}_{corner}.spef", os.path.join(results, "6_final.spef"),
+                       f"parasitics for {tag}, the single extraction"))
+    for mode in MODES:
+        listed.append((f"{TOP}_{mode}.sdc", os.path.join(results, f"6_final_{mode}.sdc"), f"constraints, {mode} mode"))
+    listed.append((f"{TOP}_chains.csv", chains, "scan chain description"))
+    return listed
+
+
+def place(source, target, copies):
+    """Copy a view into the set, or link it to a copy already made of the same source.
+
+    Each view is written under a new name and then moved over the old one, so a link left by an
+    earlier run is never written through.
+    """
+    temporary = target + ".part"
+    if os.path.lexists(temporary):
+        os.remove(temporary)
+    key = os.path.realpath(source)
+    if key in copies:
+        os.link(copies[key], temporary)
+    elif os.path.realpath(target) == key:
+        return
+    else:
+        shutil.copyfile(source, temporary)
+    os.replace(temporary, target)
+    copies.setdefault(key, target)
+
+
+def git(root, *words):
+    result = subprocess.run(["git", "--no-optional-locks", "-C", root, *words], capture_output=True, text=True)
+    if result.returncode != 0:
+        raise Failure(f"git {' '.join(words)}: {result.stderr.strip()}")
+    return result.stdout
+
+
+def signoff_lines(path, gds_sha, def_path):
+    if not path or not os.path.isfile(path):
+        return [f"No sign-off report was found{f' at {path}' if path else ''}."]
+    with open(path) as handle:
+        report = json.load(handle)
+    lines = [f"Sign-off report {path}: verdict {report.get('verdict', 'missing')}, "
+             f"release {str(report.get('release', 'missing')).lower()}."]
+    failed = [name for name, check in report.get("checks", {}).items() if check.get("status") in ("fail", "open")]
+    if failed:
+        lines.append(f"Checks failed or open: {', '.join(failed)}.")
+    inputs = report.get("inputs", {})
+    read = {os.path.basename(name): digest for name, digest in inputs.items()}
+    for label, name, digest in (("GDS", "6_final.gds", gds_sha), ("DEF", "6_final.def", sha256(def_path))):
+        if name not in read:
+            lines.append(f"The report holds no sha256 of the {label} it read.")
+        elif read[name] == digest:
+            lines.append(f"The {label} it read ({read[name]}) is this set's.")
+        else:
+            lines.append(f"The {label} it read ({read[name]}) is NOT this set's ({digest}).")
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--results", required=True, help="the layout's results folder")
+    parser.add_argument("--chains", required=True, help="chain description written by chain_description.py")
+    parser.add_argument("--out", required=True, help="hand-off folder")
+    parser.add_argument("--signoff-report", help="report.json of the sign-off run")
+    options = parser.parse_args()
+
+    listed = views(options.results, options.chains)
+    missing = [source for _, source, _ in listed if not os.path.isfile(source)]
+    final_def = os.path.join(options.results, "6_final.def")
+    if not os.path.isfile(final_def):
+        missing.append(final_def)
+    if missing:
+        raise Failure("missing views: " + ", ".join(sorted(set(missing))))
+
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    commit = git(root, "rev-parse", "HEAD").strip()
+    changed = [line for line in git(root, "status", "--porcelain", "--untracked-files=no").splitlines() if line]
+
+    # Copy, then hash what was written
+    os.makedirs(options.out, exist_ok=True)
+    copies = {}
+    rows = []
+    for name, source, text in listed:
+        target = os.path.join(options.out, name)
+        place(source, target, copies)
+        rows.append((name, os.path.getsize(target), sha256(target), source, text))
+    gds_sha = rows[0][2]
+
+    lines = [f"Hand-off set of {TOP}, written by scripts/handoff_views.py. Generated, do not edit.",
+             "",
+             f"Results folder: {options.results}",
+             f"Checkout: commit {commit}, " +
+             (f"dirty ({len(changed)} tracked files changed)." if changed else "clean."),
+             ""]
+    lines += signoff_lines(options.signoff_report, gds_sha, final_def)
+    lines += ["",
+              "The three SPEF files are one extraction, because the kit has a single set of extraction rules.",
+              "Every corner reads the same parasitics, and only the Liberty differs.",
+              ""]
+    width = max(len(row[0]) for row in rows)
+    lines.append(f"{'view':<{width}}  {'bytes':>11}  {'sha256':<64}  from")
+    for name, size, digest, source, text in rows:
+        lines.append(f"{name:<{width}}  {size:>11}  {digest}  {source} ({text})")
+
+    with open(os.path.join(options.out, "views.txt.part"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    os.replace(os.path.join(options.out, "views.txt.part"), os.path.join(options.out, "views.txt"))
+    print("\n".join(lines[:8]))
+    print(f"PASS hand-off set: {len(rows)} views in {options.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (Failure, OSError, ValueError, KeyError, subprocess.SubprocessError) as error:
+        print(f"FAIL {error}")
+        sys.exit(1)
