@@ -394,7 +394,10 @@ USER_BIST register
      - ignored
 
 The failure fields are valid when the result is 3 and read 0 otherwise. A scan that shifts in
-0 at bit 0 only reads the status, so a result can be read any number of times.
+0 at bit 0 only reads the status, so a result can be read any number of times. Every scan of
+this register must shift exactly 24 bits. Update-DR acts on the bit that has reached bit 0, so a
+shorter scan, or one that goes from Capture-DR straight to Exit1-DR, writes back a captured bit,
+and after a fail (result 3) that bit starts a new run.
 
 Memory BIST
 ===========

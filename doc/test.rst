@@ -1,105 +1,636 @@
-========================
-Test access for kvc_slice
-========================
+==================
+Testing kvc_slice
+==================
 
-The slice has three ways in for production test: 16 scan chains, a memory BIST that runs March C
-on all eleven macros at once, and an IEEE 1149.1 TAP that starts BIST and reads its result.
-This note gives the test engineer what is needed to write patterns. The bit-level rules are in
-the interface specification.
+Production test of the slice has two parts. Full scan covers the logic through 16 chains, and a
+March C memory BIST covers the eleven SRAM macros, which scan can't reach. BIST is started and
+read through an IEEE 1149.1 TAP, so apart from a running ``clk`` it needs only the TAP pins,
+while scan uses ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``. Where the testbench
+checks a fact, the test is named by its ``+test=`` value.
+
+.. list-table:: Test pins
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - use
+   * - ``test_mode``
+     - in
+     - 1
+     - high for scan. It holds off the TAP's asynchronous reset and opens the gate in front of
+       every ``scan_out`` bit, which reads 0 while ``test_mode`` is low.
+   * - ``scan_en``
+     - in
+     - 1
+     - high in scan shift. It selects the scan input of every scan cell and opens all 41 clock
+       gates.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - chains 0 to 15
+   * - ``tck``
+     - in
+     - 1
+     - TAP clock at 50 MHz, and a scan clock in shift
+   * - ``trst_n``
+     - in
+     - 1
+     - TAP reset, asynchronous, ignored while ``test_mode`` is high
+   * - ``tms``, ``tdi``
+     - in
+     - 1, 1
+     - sampled on the rising edge of ``tck``
+   * - ``tdo``, ``tdo_en``
+     - out
+     - 1, 1
+     - change on the falling edge of ``tck``. ``tdo_en`` is high in Shift-IR and Shift-DR.
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, taken into ``clk`` through a two-flop synchronizer
+
+.. list-table:: Pins held in each mode
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk``
+     - ``tck``
+     - ``trst_n``
+     - ``rst_n``
+   * - function and BIST
+     - 0
+     - 0
+     - 1.0 ns
+     - 20 ns
+     - high
+     - high
+   * - scan shift
+     - 1
+     - 1
+     - 10 ns
+     - 10 ns, in phase with ``clk``
+     - low
+     - low
+   * - scan capture
+     - 1
+     - 0
+     - pulses 1.0 ns apart
+     - pulses 20 ns apart, or none
+     - low
+     - steady
+
+Power-up
+========
+
+At power-up the resets must come in this order:
+
+1. ``test_mode`` and ``scan_en`` are held low from the start, because with ``test_mode`` high
+   ``trst_n`` can't reset the TAP.
+2. ``trst_n`` and ``rst_n`` are driven low, and ``clk`` and ``tck`` are started.
+3. ``rst_n`` stays low for at least 4 ``clk`` cycles with ``clk`` running, and ``trst_n`` for at
+   least one ``tck`` cycle.
+4. Both are released, in either order, provided ``trst_n`` went low before ``rst_n`` rises.
+
+The TAP's BIST start request (``u_tap_bridge.request``) and the core's acknowledge of it come up
+unknown. ``trst_n`` clears the request, and during the core reset the acknowledge follows the
+synchronized request down, so the core sees no start when it leaves reset. If ``rst_n`` were
+released while the request is still unknown, it could start BIST by itself, which would take both
+ports for 11,271 cycles and overwrite every macro. ``rst_n`` needs a running ``clk`` because the
+core reset is synchronous (ASAP7 has no scan flop with an asynchronous reset). The readies rise at
+the 5th ``clk`` edge after ``rst_n`` rises. After power-up both resets may be asserted together and
+in any order (``tap_reset``).
+
+Every testbench run starts with both resets low from time 0, releases ``trst_n`` after 30 ns and
+``rst_n`` after 8 ``clk`` edges, and checks the readies at that 5th edge. The four-state reset
+check (``make reset-x-rtl`` and ``make reset-x-netlist``) starts from all registers unknown, holds
+``rst_n`` for exactly 4 cycles, and requires every control output to be known afterwards.
 
 Memory BIST through the TAP
 ===========================
 
-A run is started and read through the USER_BIST instruction (IR code ``1000``), whose data
-register is 24 bits long and shifts least significant bit first.
+BIST runs March C on all eleven macros at once, over addresses 0 to 255, once for each of four
+data backgrounds, one operation a cycle. It needs ``clk`` at speed, both resets high, and
+``test_mode`` and ``scan_en`` low. While it runs, both ``wr_ready`` and ``rd_req_ready`` are low,
+and afterwards every stored row is undefined.
 
-1. Reset the TAP (``trst_n`` low, or five TCK cycles with TMS high). IDCODE (``0x14B56001``) is
-   selected.
-2. Load IR with ``1000``.
-3. Shift a DR scan with bit 0 = 1. On Update-DR BIST starts, provided it is idle.
-4. Poll with DR scans that shift in 0, which only read the status. The result field (bits 1:0)
-   reads 1 while BIST runs, then 2 for a pass or 3 for a fail.
-5. On a fail, bits 5:2 give the macro, 13:6 the first failing address, 15:14 the data background
-   and 18:16 the March element of the first failing read.
+TAP registers
+-------------
 
-Every macro word holds one vector, and its address is the vector's row ``{kind, slot}``. A failing
-address of 0x93, for example, is the value (kind 1) of token slot 19. In a dense bank a stuck bit
-can then show as one wrong channel among that bank's 16 when the slot is read through the port.
+The instruction register is 4 bits long and captures ``0101``, so Shift-IR returns 1, 0, 1, 0 at
+``tdo``. Test-Logic-Reset, entered with ``trst_n`` low or with five TCK cycles of TMS high,
+selects IDCODE. Every register shifts least significant bit first, in at ``tdi`` and out at
+``tdo``. There is no boundary-scan register, so EXTEST and SAMPLE/PRELOAD are not provided.
 
-A run takes 11,271 core cycles with idle ports (11.3 us at 1.0 GHz), or about 565 cycles of
-the 50 MHz TCK. Every stored vector is undefined after BIST. A core reset during a run ends it, and
-the status then reads "not run".
+.. list-table:: Instructions
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - data register
+     - length
+     - captures
+   * - IDCODE
+     - ``0001``
+     - identification
+     - 32
+     - ``0x14B56001``
+   * - USER_BIST
+     - ``1000``
+     - BIST control and status
+     - 24
+     - status, below
+   * - BYPASS
+     - ``1111`` and every other code
+     - bypass
+     - 1
+     - 0
+
+.. list-table:: IDCODE fields
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value
+   * - 31:28
+     - version
+     - ``0x1``
+   * - 27:12
+     - part number
+     - ``0x4B56``
+   * - 11:1
+     - manufacturer identity
+     - ``0x000``, left for the chip team to set
+   * - 0
+     - fixed
+     - 1
+
+``tap`` checks the IR capture and length with an 8-bit Shift-IR, BYPASS on all 14 codes that
+aren't IDCODE or USER_BIST with a 40-bit pattern, and IDCODE after reset, by instruction, after
+five TMS ones, and through Pause-IR and Pause-DR.
+
+USER_BIST register
+------------------
+
+Capture-DR loads the status below. On Update-DR only bit 0 counts: a 1 starts BIST if the core is
+idle, and a 0 leaves everything as it is, so the status can be read any number of times.
+
+.. list-table:: USER_BIST on Capture-DR
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 1:0
+     - result
+     - result code, below
+   * - 5:2
+     - macro
+     - macro number of the first failure
+   * - 13:6
+     - address
+     - address of the first failure, which is the row ``{kind, slot}``
+   * - 15:14
+     - background
+     - background of the first failure, 0 to 3
+   * - 18:16
+     - element
+     - March element of the first failure, 0 to 6
+   * - 19
+     - lone beat 1
+     - protocol error seen since the last core reset
+   * - 20
+     - orphan beat 0
+     - protocol error seen since the last core reset
+   * - 21
+     - configuration between beats
+     - protocol error seen since the last core reset
+   * - 23:22
+     - reserved
+     - 0
+
+.. list-table:: Result codes
+   :header-rows: 1
+
+   * - code
+     - result
+     - meaning
+   * - 0
+     - not run
+     - no run since the last core reset, or the run was cut short by one
+   * - 1
+     - running
+     - a start has been taken and the run hasn't finished, including a start still crossing
+       into the core
+   * - 2
+     - pass
+     - the last run found no failure
+   * - 3
+     - fail
+     - the last run found a failing read, and bits 18:2 describe the first one
+
+Bits 18:2 read 0 unless the result is 3. The protocol flags report the write port, not BIST, and
+are cleared only by a core reset. The testbench checks bits 23:22 and the zero failure fields on
+every USER_BIST read of every test.
+
+Exactly 24 bits must be shifted. Update-DR acts on whatever bit has reached bit 0, and a scan that
+is shorter, or goes from Capture-DR straight to Exit1-DR, writes back a captured bit. After a fail
+that bit is 1, so such a scan starts a new run. We saw this in simulation.
+
+Macros and addresses
+--------------------
+
+Every macro has 256 words, and word ``A`` of each macro belongs to row ``A``, the vector of kind
+``A[7]`` (0 key, 1 value) in token slot ``A[6:0]``. A failing address of ``0x93``, for example,
+is the value vector of slot 19.
 
 .. list-table:: Macro numbers
    :header-rows: 1
 
    * - number
+     - memory
      - macro
      - instance
-   * - 0 to 7
-     - dense banks D0 to D7 (fakeram_256x64)
-     - ``u_store.u_dense_0`` to ``u_store.u_dense_7``
+     - placed at (um)
+   * - 0 to 3
+     - dense banks D0 to D3, channels 16b to 16b+15 as INT4 codes
+     - fakeram_256x64
+     - ``u_store.u_dense_0.u_macro`` to ``u_store.u_dense_3.u_macro``
+     - lower row, x = 50.1, 78.9, 95.6, 124.3, y = 24.4
+   * - 4 to 7
+     - dense banks D4 to D7, as above
+     - fakeram_256x64
+     - ``u_store.u_dense_4.u_macro`` to ``u_store.u_dense_7.u_macro``
+     - upper row, x as D0 to D3, y = 88.4
    * - 8
-     - scale store (fakeram7_256x32)
-     - ``u_store.u_scale``
+     - scale store S, four 8-bit group scales
+     - fakeram7_256x32
+     - ``u_store.u_scale.u_macro``
+     - lower row, x = 141.0
    * - 9
-     - outlier values (fakeram_256x128)
-     - ``u_store.u_value``
+     - outlier values V, eight BF16 values
+     - fakeram_256x128
+     - ``u_store.u_value.u_macro``
+     - upright at the east end, x = 178.1, y = 35.4
    * - 10
-     - outlier index (fakeram_256x64)
-     - ``u_store.u_index``
+     - outlier index I, eight channel numbers and valid bits
+     - fakeram_256x64
+     - ``u_store.u_index.u_macro``
+     - lower row, x = 161.4
 
-.. list-table:: March C elements and backgrounds
+The positions are the lower-left corners in the die of the current layout. The number is the
+collar's index in ``kvc_store.sv`` and the BIST controller reports the lowest number among macros
+that fail on the same read.
+
+March C and the backgrounds
+---------------------------
+
+.. list-table:: March C elements
    :header-rows: 1
 
    * - element
-     - operation
+     - operations
    * - 0
-     - any(w0), ascending addresses
+     - any(w0), run with ascending addresses
    * - 1
      - up(r0, w1)
    * - 2
      - up(r1, w0)
    * - 3
-     - any(r0)
+     - any(r0), ascending
    * - 4
      - down(r0, w1)
    * - 5
      - down(r1, w0)
    * - 6
-     - any(r0)
+     - any(r0), ascending
 
-The four backgrounds run in order: 0 solid zeros, 1 alternating bits (``0xAAAA...``), 2
-alternating pairs (``0xCCCC...``), 3 checkerboard (alternating bits inverted on odd addresses).
-w1 writes the inverse of the background. The first failure is the earliest failing read, and
-among macros failing on the same read, the lowest number.
+.. list-table:: Backgrounds
+   :header-rows: 1
+
+   * - background
+     - word written by w0 at address a
+   * - 0, solid
+     - all zeros
+   * - 1, alternating bits
+     - bit i = i mod 2 (``0xAAAA...``)
+   * - 2, alternating pairs
+     - bit i = (i / 2) mod 2 (``0xCCCC...``)
+   * - 3, checkerboard
+     - bit i = (i + a) mod 2
+
+w1 writes the inverse, and the backgrounds run in the order 0 to 3. The first failure is the
+earliest failing read. A plain stuck-at bit always fails in background 0, in element 1 if it is
+stuck at 1 and in element 2 if stuck at 0, so a later background or element points to a fault
+that depends on the neighbouring data.
+
+``bist_fault`` places one stuck-at bit in each macro in turn, 22 runs in all, and checks the
+macro, address, background and element of every result. A fault placed in all eight dense banks
+at once must be reported as macro 0. Two further faults appear only in element 5 of background 3,
+at addresses 255 and 0, and must be reported in element 6 of background 3. For the dense banks
+the test then writes and reads the row through the ports and checks that the stuck bit shows as
+one wrong channel among that bank's 16.
+
+Run timing
+----------
+
+With idle ports a run takes 11,274 core cycles from start to done, and the readies are low for
+11,271 of them. Counted from the cycle in which the controller sees the start, the run goes as
+follows.
+
+.. list-table:: One run with idle ports
+   :header-rows: 1
+
+   * - ``clk`` cycle
+     - event
+   * - 0
+     - the synchronized request rises and starts the controller
+   * - 1
+     - busy rises and the controller holds both ports
+   * - 2
+     - ``wr_ready`` and ``rd_req_ready`` go low
+   * - 4 to 11,267
+     - the 4 x 11 x 256 = 11,264 March operations
+   * - 11,268 to 11,271
+     - the last compares come in
+   * - 11,272
+     - the result registers load
+   * - 11,273
+     - the readies rise again
+   * - 11,274
+     - done rises
+   * - 11,275
+     - busy falls
+
+The limit is 12,000 cycles, and the testbench fails any run whose readies stay low for more than
+11,999 (every finished run in ``bist``, ``bist_fault`` and ``tap_reset``). ``bist`` prints
+the idle figure as ``FIGURE bist_cycles 11271``. When a start meets traffic, the controller first
+waits for the macro accesses already taken, and ``bist`` checks that case with ``rd_ready`` low
+and a beat 0 pending.
+
+Through the TAP, the result reads pass 566 TCK cycles after the rising edge into Update-DR of the
+start scan. A pattern can therefore wait 600 cycles in Run-Test/Idle and read once (the simulation
+needed 563 there), or it can poll. Reads during a run return 1 and don't disturb it, and a start
+during a run is ignored (``bist``).
+
+Resets during a run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - run
+     - status read afterwards
+   * - ``rst_n`` low during a run
+     - ends at once. The controller returns to idle and the readies follow the core reset.
+     - 0 once 3 TCK cycles have passed after the core logic is reset. The failure fields and
+       protocol flags read 0.
+   * - ``rst_n`` low while a start is crossing into the core
+     - runs once the reset ends
+     - 1, then the result
+   * - ``trst_n`` low during a run
+     - continues
+     - the result, once the run ends
+   * - ``trst_n`` low before the request has reached the core
+     - may be dropped
+     - 0, or 1 if the start got through
+   * - start while a run is in progress
+     - ignored
+     - 1, then the result
+
+A run cut short by ``rst_n`` is never restarted, and the rows it had written stay undefined. The
+result registers have no reset, but the TAP shows the failure fields only while the synchronized
+done flag is high, and the core reset clears done. ``core_reset`` checks a reset during a run and a
+status capture swept across a reset, ``bist_fault`` repeats the sweep after failing runs, and
+``tap_reset`` sweeps each reset across the start handshake.
+
+Example: start, wait and read
+-----------------------------
+
+The sequence below starts from any TAP state, selects USER_BIST, starts a run and reads the
+result. TMS and TDI change on the falling edge of TCK. Each character is one TCK cycle, first
+cycle on the left. TDO is strobed just before the rising edge of the same cycle and counts only
+while ``tdo_en`` is high. A ``-`` marks a don't-care.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+     - TMS
+     - TDI
+     - TDO
+   * - reset
+     - 6
+     - ``111110``
+     - ``------``
+     - ``------``
+   * - IR = USER_BIST
+     - 10
+     - ``1100000110``
+     - ``----0001--``
+     - ``----1010--``
+   * - start
+     - 29
+     - ``10000000000000000000000000110``
+     - ``---100000000000000000000000--``
+     - ``---000000000000000000000000--``
+   * - wait
+     - 600
+     - all 0
+     - ``-``
+     - ``-``
+   * - read, pass
+     - 29
+     - ``10000000000000000000000000110``
+     - ``---000000000000000000000000--``
+     - ``---010000000000000000000000--``
+
+The reset walks to Test-Logic-Reset and then Run-Test/Idle. The IR scan goes through Select-DR,
+Select-IR, Capture-IR and four Shift-IR cycles, the last with TMS high to Exit1-IR, then
+Update-IR and back to Run-Test/Idle. Each DR scan goes through Select-DR, Capture-DR and 24
+Shift-DR cycles, the last to Exit1-DR, then Update-DR and Run-Test/Idle. The start scan shifts
+in bit 0 = 1 and returns the status from before the run (here 0, not run). The read shifts in
+zeros and returns 2. An IDCODE read from Run-Test/Idle after reset takes TMS ``100``, 31 zeros and
+``110``, and returns ``10000000000001101010110100101000`` during Shift-DR, which is ``0x14B56001``.
+
+Example: a failure in macro 5
+-----------------------------
+
+With bit 17 of word ``0x93`` in D5 stuck at 0, the same sequence reads
+``---111010110010010001000000--``, so USER_BIST holds ``0x0224D7``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - value
+     - meaning
+   * - 1:0
+     - 3
+     - fail
+   * - 5:2
+     - 5
+     - D5, ``u_store.u_dense_5.u_macro``, channels 80 to 95
+   * - 13:6
+     - ``0x93``
+     - the value vector of slot 19
+   * - 15:14
+     - 0
+     - solid background
+   * - 18:16
+     - 2
+     - up(r1, w0), the first read that expects a 1 in background 0
+   * - 21:19
+     - 0
+     - no protocol errors
+
+Both examples ran in simulation on the RTL with exactly these strings.
 
 Scan
 ====
 
-With ``test_mode`` high the TAP's asynchronous reset is held off, the clock gates pass the clock
-while ``scan_en`` is high, and ``scan_out`` carries the chains. With ``test_mode`` low every
-``scan_out`` bit reads 0.
+Every flop is a scan cell. The ordinary flops become SDFHx1 after the floorplan, and the 48 flops
+of the TAP and its bridge, which have an asynchronous reset, keep their DFFASRHQNx1 cell behind an
+AO22 scan mux on D. The 16,749 cells are stitched after global placement into 16 chains, in order
+along a space-filling curve over the die, falling-edge cells first and then one clock and gate
+branch after another. On the current layout chains 0, 6 and 14 have 1,046 cells and the other 13
+have 1,047, so the longest is 0.10% over the shortest against a limit of 2%. These lengths come
+from the layout and change whenever it is rebuilt, so patterns must be generated from the chain
+description of the layout that is taped out. The RTL ties ``scan_out`` low, so scan is verified
+only on the stitched netlist.
 
-Shift runs at 100 MHz with ``clk`` and ``tck`` in phase (10 ns). ``test_mode`` and ``scan_en`` are
-high, ``scan_in`` changes while the clocks are low, and ``scan_out`` is read after the falling
-edge. Capture runs at speed (1.0 ns) with ``scan_en`` low and ``test_mode`` high.
+Chain description
+-----------------
 
-There are 16 chains of 1,046 or 1,047 cells (the longest 0.10% over the shortest), ordered by
-placement. The two falling-edge TAP cells lead their chain, lockup latches sit wherever a chain
-passes from one clock or clock-gate branch to another, and no chain ends on a synchronizer's
-first stage. Every scan cell has only an inverting output, so a bit's polarity at ``scan_out``
-depends on how many cells lie between it and the chain's end.
+The chain description goes to the chip team as ``build/handoff/kvc_slice_chains.csv``, which
+``make handoff`` writes with ``scripts/chain_description.py``. The script traces every chain
+through the final netlist, takes the placement from the final DEF, and fails unless the result
+agrees with ``build/pnr/results/chains.json``, the description that the stitch stage writes. The
+file's comment header names the netlist, the layout and ``chains.json`` with their SHA-256, and
+lists each chain's length, lockup latches, inverters on the path and whether the chain inverts
+from end to end. Then comes one row for each element, from ``scan_in`` to ``scan_out``.
 
-The stitch stage writes the chain description, ``chains.json`` beside the placed layout, with
-every chain's cells in order, each cell's clock, edge and clock gate, the inversions from
-``scan_in`` to the cell (``load_inverted``) and from the cell to ``scan_out``
-(``unload_inverted``), and the lockup latches. ``scripts/check_chains.py`` checks a netlist
-against it, and ``scripts/scan_shift_sim.py`` flushes every chain and shifts one pattern through
-it in simulation.
+.. list-table:: Columns of the hand-off description
+   :header-rows: 1
 
-Mutants the bench can't catch
-=============================
+   * - column
+     - meaning
+   * - ``chain``
+     - 0 to 15
+   * - ``position``
+     - 1 next to ``scan_in``, up to the chain's length next to ``scan_out``, empty for a port or
+       a lockup latch
+   * - ``kind``
+     - ``scan_in``, ``cell``, ``lockup`` or ``scan_out``
+   * - ``instance``
+     - the port, or the instance in the flat netlist, its RTL name with a type suffix from
+       synthesis
+   * - ``cell``
+     - library cell
+   * - ``clock``, ``edge``
+     - ``clk`` or ``tck``, and the edge the cell shifts and captures on, or the clock level at
+       which a lockup latch is open
+   * - ``clock_gate``
+     - the clock gate whose branch clocks the element, or ``-``
+   * - ``state_inverted``
+     - 1 where the bit the cell holds is the complement of the bit applied at ``scan_in``
+   * - ``out_inverted``
+     - 1 where ``scan_out`` shows the complement of the bit the cell holds
+   * - ``x_um``, ``y_um``, ``orientation``
+     - lower-left corner of the placed cell, or the pin's centre
+
+``chains.json`` holds the same chains with each cell's centre, a ``first_stage`` flag for
+synchronizer first stages, and its inversions counted at QN (``load_inverted`` and
+``unload_inverted``), which are the complements of the two columns above.
+``scripts/check_chains.py`` checks a netlist against ``chains.json``, and
+``scripts/scan_shift_sim.py`` flushes every chain and shifts one pattern through it in
+simulation. On the current final netlist they report
+``16749 scan cells, chains of 1046 to 1047 (0.10% spread)`` and
+``PASS scan shift: 16 chains, 3149 cycles``, and the description script reports
+``16 chains, 16749 scan cells, 42 lockups``. The first two run in ``make project-checks``.
+
+Shift
+-----
+
+Shift runs at 100 MHz with ``clk`` and ``tck`` in phase, both with a 10 ns period.
+``test_mode`` and ``scan_en`` are high, and ``trst_n`` and ``rst_n`` are held low. Neither reset
+acts in shift, because ``test_mode`` holds off ``trst_n`` and ``rst_n`` reaches only the data pin
+of the reset synchronizer's first stage. The shift simulation uses this cycle.
+
+.. list-table:: One shift cycle
+   :header-rows: 1
+
+   * - time
+     - event
+   * - 0 ns
+     - ``scan_in`` changes, with the clocks low
+   * - 2.5 ns
+     - ``clk`` and ``tck`` rise
+   * - 7.5 ns
+     - ``clk`` and ``tck`` fall
+   * - 9.5 ns
+     - ``scan_out`` is strobed
+
+Chain 0 begins with the TAP. Its positions 1 and 2 (``u_tap.tdo`` and ``u_tap.tdo_en``) shift on
+the falling edge of ``tck``, positions 3 to 60 (the rest of the TAP, the bridge and its
+synchronizers) on the rising edge of ``tck``, and positions 61 to 1,046 on the rising edge of
+``clk``. Every other chain shifts on the rising edge of ``clk`` alone. Because the two clocks
+share one waveform in shift, each chain moves one cell per cycle whatever the edge. A bit applied
+at ``scan_in`` in the low phase is taken at the next rising edge by a chain that starts with a
+rising-edge cell, and at the next falling edge by chain 0.
+
+A lockup latch sits between two neighbouring cells of the same edge that hang on different clocks
+or different clock-gate branches. It is a DLLx1 on the clock and gate branch of the cell before it,
+transparent while that clock is low. The next cell therefore still sees the old value at its rising
+edge when its own branch is late, with half a period of hold margin, and the latch adds no shift
+cycle. The current layout has 42 of them, one in chain 0 between ``tck`` and ``clk`` and 41 between
+clock-gate branches.
+
+ASAP7's SDFHx1 and DFFASRHQNx1 have only a QN output, and each cell's QN drives the next cell's
+scan input, so every cell inverts. The bit a cell holds, which is its register's RTL value since
+synthesis keeps every register's polarity, is the complement of its QN. On the current layout a
+cell at an odd position holds the bit as applied at ``scan_in`` and one at an even position its
+complement, and ``scan_out`` shows the complement of the held bit when the cell's distance from
+the end of the chain is even. Through a whole chain a bit comes out unchanged after 1,046 cycles
+in chains 0, 6 and 14, and inverted after 1,047 cycles in the others. Patterns should take the
+inversions from the description rather than from the position, because buffering added to a
+chain in a later layout could change them. A load takes 1,047 shift cycles for all chains
+together, with one pad bit at the front of each chain of 1,046.
+
+Capture
+-------
+
+Capture runs at speed with ``test_mode`` high and ``scan_en`` low. ``clk`` gives its capture
+pulses 1.0 ns apart, as in function, and the ``tck`` cells capture on ``tck`` pulses 20 ns apart.
+A capture pulses one of the two clocks, never both, because the crossings between them are
+bounded only by a 1 ns maximum delay and have no hold check. With ``scan_en`` low every clock gate
+follows its functional enable, which comes from scan cells.
+
+``trst_n`` can stay low, since ``test_mode`` holds it off. ``rst_n`` is an ordinary input of the
+reset synchronizer's first stage (``u_reset_sync.u_sync.first_stage``) and must stay steady
+through the capture. ``chains.json`` marks eight synchronizer first stages, six on ``tck`` in
+chain 0, the reset synchronizer's in chain 3 and the BIST request's in chain 7. Each is followed
+in its chain by its own second stage, and no chain ends on one. Every timing mode holds
+``scan_en`` constant, so its delay through the buffer tree is not timed. We change ``scan_en``
+only while the clocks are low and leave a full 10 ns shift period before the next clock edge.
+
+Scan doesn't protect the macros. Their enables come from scan cells, so shift and capture write
+arbitrary words into them, and the 736 capture-register cells behind them
+(``u_store.*.rdata``) load whatever the macros put out. Pattern generation must treat the macro
+outputs as unknown unless it models the macros. Every stored row is lost in scan, which doesn't
+matter to BIST, because BIST writes every word before it reads it.
+
+After scan, ``test_mode`` falls while ``trst_n`` is still low, which resets the TAP at once.
+``rst_n`` then stays low for at least 4 ``clk`` cycles with ``clk`` running, as at power-up,
+because the chains leave the bridge's start request and every core register in an arbitrary
+state.
+
+Mutants the testbench can't catch
+=================================
 
 The sign-off mutant check runs the whole testbench on mutants drawn from the RTL. Two survivors
 of its default draw change nothing that the interface specification defines, so a test that
@@ -148,7 +679,7 @@ inputs are in ``tests/cases/faults/``.
      - what is broken
      - script that must fail
    * - ``chain_cell_skipped``
-     - the final netlist bypasses cell 500 of chain 5 (``skip_scan_cell.py``)
+     - the final netlist bypasses the cell at position 499 of chain 5 (``skip_scan_cell.py``)
      - ``scripts/check_chains.py``
    * - ``shift_cell_skipped``
      - the same netlist
