@@ -92,7 +92,9 @@ proc repair_limits {} {
 }
 
 # A buffer of its own at every signal port, as sign-off asks. Repairs take out buffers that
-# gain no time, so one is put back where a port meets other logic, and all are then kept.
+# gain no time, so one is put back where a port meets other logic, and all are then kept. The
+# net from the port to its buffer is kept too, so hold repair puts its delay cells behind the
+# buffer.
 proc keep_port_buffers {} {
     set clock_ports {}
     foreach clock [all_clocks] {
@@ -123,6 +125,7 @@ proc keep_port_buffers {} {
         if {$net ne "NULL" && [$bterm getName] ni $clock_ports && [$bterm getSigType] ni {POWER GROUND} &&
             [llength [$net getITerms]] == 1} {
             [[lindex [$net getITerms] 0] getInst] setDoNotTouch 1
+            $net setDoNotTouch 1
         }
     }
     return $added

@@ -28,8 +28,10 @@ dict for {key inst} [macro_roles] {
 # An input's hold check sets the earliest arrival at the reference register against the latest
 # at the capturing one, so the derates alone cost about 25 ps on every input path. The registers
 # that capture inputs are built INPUT_REGISTER_LEAD early, which saves most of the hold cells
-# that the 1,300 inputs would take, and keeps them within the port registers' window of 50 ps.
-setting INPUT_REGISTER_LEAD 30
+# that the 1,300 inputs would take. With the tree's own spread on top, a lead of 30 ps put them
+# 47 ps from the mean arrival, against a window of 50, so the lead is 12 and hold cells behind
+# the port buffers make up the rest.
+setting INPUT_REGISTER_LEAD 12
 set input_clock_pins {}
 foreach port [get_ports $::env(PORT_PATTERNS) -filter "direction == input"] {
     foreach end [get_fanout -from $port -endpoints_only] {

@@ -93,6 +93,101 @@ add_pdn_connect -grid value -layers {M5 M6}
 
 pdngen -failed_via_report $::env(REPORTS_DIR)/3_pdn_failed_vias.rpt
 
+# Straps at the row ends beside the macros
+#
+# A row that ends at a macro's halo is fed only by the core straps that cross it, and the
+# nearest can be 5 um in, which left clock buffers at such ends with the worst drop of the die.
+# Where no strap of a net lies within ROW_END_REACH of the end, one is added on M5 along the
+# whole column of ends, clear of the other straps, and a second pass of the grid generator
+# drops its vias to the rails and to the M6 straps.
+proc m5_boxes {block net} {
+    set boxes {}
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return $boxes
+}
+
+proc strap_at {boxes net x0 x1 y0 y1 reach} {
+    foreach box [dict get $boxes $net] {
+        lassign $box box_x0 box_y0 box_x1 box_y1
+        if {$box_x0 >= $x0 && $box_x1 <= $x1 && $box_y0 <= $y0 + $reach && $box_y1 >= $y1 - $reach} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc strap_fits {boxes net x0 x1 y0 y1 spacing} {
+    foreach other {VDD VSS} {
+        set gap [expr {$other eq $net ? 0 : $spacing}]
+        foreach box [dict get $boxes $other] {
+            lassign $box box_x0 box_y0 box_x1 box_y1
+            if {$box_y1 > $y0 && $box_y0 < $y1 && $box_x1 + $gap > $x0 && $box_x0 - $gap < $x1} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+set row_ends [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] > [$core xMin]} {
+        dict lappend row_ends [list 1 [$box xMin]] [$box yMin] [$box yMax]
+    }
+    if {[$box xMax] < [$core xMax]} {
+        dict lappend row_ends [list -1 [$box xMax]] [$box yMin] [$box yMax]
+    }
+}
+
+set m5 [[ord::get_db_tech] findLayer M5]
+set width [expr {round([lindex $::env(GRID_M5) 0] * $dbu)}]
+set spacing [expr {round(0.072 * $dbu)}]
+set reach [expr {round($::env(ROW_END_REACH) * $dbu)}]
+set boxes [dict create VDD [m5_boxes $block VDD] VSS [m5_boxes $block VSS]]
+set end_straps 0
+dict for {end rails} $row_ends {
+    lassign $end inward x_end
+    set y0 [tcl::mathfunc::min {*}$rails]
+    set y1 [tcl::mathfunc::max {*}$rails]
+    set x_far [expr {$x_end + $inward * $reach}]
+    foreach net {VDD VSS} {
+        if {[strap_at $boxes $net [expr {min($x_end, $x_far)}] [expr {max($x_end, $x_far)}] $y0 $y1 $reach]} {
+            continue
+        }
+        set placed 0
+        for {set inner [expr {$x_end + $inward * $spacing}]} {abs($inner - $x_end) + $width <= $reach} \
+            {incr inner [expr {$inward * $spacing / 3}]} {
+            set x0 [expr {min($inner, $inner + $inward * $width)}]
+            set x1 [expr {max($inner, $inner + $inward * $width)}]
+            if {[strap_fits $boxes $net $x0 $x1 $y0 $y1 $spacing]} {
+                odb::dbSBox_create [odb::dbSWire_create [$block findNet $net] ROUTED] $m5 $x0 $y0 $x1 $y1 STRIPE
+                dict lappend boxes $net [list $x0 $y0 $x1 $y1]
+                incr end_straps
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            error "pdn: no room for a $net strap at the row ends at x [expr {double($x_end) / $dbu}] um"
+        }
+    }
+}
+puts "pdn: $end_straps straps added at row ends beside the macros"
+
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name row_ends -existing
+add_pdn_connect -grid row_ends -layers {M2 M5}
+add_pdn_connect -grid row_ends -layers {M5 M6}
+pdngen
+
 foreach net {VDD VSS} {
     check_power_grid -net $net -floorplanning -error_file $::env(REPORTS_DIR)/3_pdn_$net.rpt
 }

@@ -58,6 +58,7 @@ setting GRID_M9              {1.5 5.0}
 setting MACRO_GRID_M5        {0.12 1.8}
 setting MACRO_GRID_M6        {0.288 2.7}
 setting MACRO_GRID_M7        {0.544 5.4}
+setting ROW_END_REACH        1.5
 
 # Scan, stitched after the first global placement
 setting SCAN_CHAIN_COUNT     16
