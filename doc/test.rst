@@ -584,7 +584,7 @@ at ``scan_in`` in the low phase is taken at the next rising edge by a chain that
 rising-edge cell, and at the next falling edge by chain 0.
 
 A lockup latch sits between two neighbouring cells of the same edge that hang on different clocks
-or different clock-gate branches. It is a DLLx1 on the clock and gate branch of the cell before it,
+or different clock-gate branches. It is a DLL latch (a DLLx1, which timing repair may upsize) on the clock and gate branch of the cell before it,
 transparent while that clock is low. The next cell therefore still sees the old value at its rising
 edge when its own branch is late, with half a period of hold margin, and the latch adds no shift
 cycle. The current layout has 42 of them, one in chain 0 between ``tck`` and ``clk`` and 41 between
