@@ -91,17 +91,25 @@ $(PNR_DIR)/kvc_slice_placed.png: $(call pnr_stamp,placed_picture)
 	PICTURE_DEF=$(PNR_RESULTS)/4_3_place.def PICTURE_PNG=$@ PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
 		timeout 600 $(OPENROAD) -no_splash -exit flow/picture.tcl
 
-# Picture of the routed layout for the README (doc/layout.png), from the final DEF
+# Pictures of the final layout: the floorplan for the README (doc/layout.png), and every
+# routing layer for the run records (runs/layout_routed.png)
 $(eval $(call stamp_rule,routed_picture,$(PNR_RESULTS)/6_final.def flow/picture.tcl))
 $(PNR_DIR)/kvc_slice_routed.png: $(call pnr_stamp,routed_picture)
 	PICTURE_DEF=$(PNR_RESULTS)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
 		timeout 600 $(OPENROAD) -no_splash -exit flow/picture.tcl
 
-.PHONY: floorplan pdn place floorplan-check layout-picture routed-picture
+$(eval $(call stamp_rule,floorplan_picture,$(PNR_RESULTS)/6_final.def flow/picture.tcl))
+$(PNR_DIR)/kvc_slice_floorplan.png: $(call pnr_stamp,floorplan_picture)
+	PICTURE_STYLE=floorplan PICTURE_DEF=$(PNR_RESULTS)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=800 \
+		QT_QPA_PLATFORM=offscreen timeout 600 $(OPENROAD) -no_splash -exit flow/picture.tcl
+
+.PHONY: floorplan pdn place floorplan-check layout-picture routed-picture floorplan-picture
 floorplan: $(PNR_RESULTS)/1_floorplan.def
 pdn: $(PNR_RESULTS)/3_pdn.def
 place: $(PNR_RESULTS)/4_3_place.def
 floorplan-check: $(PNR_REPORTS)/check_floorplan.rpt
 layout-picture: $(PNR_DIR)/kvc_slice_placed.png
 routed-picture: $(PNR_DIR)/kvc_slice_routed.png
+	cp $< runs/layout_routed.png
+floorplan-picture: $(PNR_DIR)/kvc_slice_floorplan.png
 	cp $< doc/layout.png
