@@ -203,12 +203,14 @@ handoff-set: $(HANDOFF_VIEWS) $(FINAL_DEF) $(FINAL_NETLIST)
 	python3 scripts/handoff_views.py --results $(PNR_RESULTS) --chains $(HANDOFF_DIR)/$(TOP)_chains.csv \
 	    --out $(HANDOFF_DIR) --signoff-report $(SIGNOFF_REPORT)
 
-# Sign-off of the routed design, outside CI: the command, then the project's own checks
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# Sign-off of the routed design, outside CI: the command, the project's own checks, then the
+# hand-off set, whose list names the run's verdict. SIGNOFF_FLAGS=--record writes the run's
+# figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST) views
 	@status=0; signoff run $(CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	    $(MAKE) project-checks || status=1; exit $$status
+	    $(MAKE) project-checks || status=1; \
+	    $(MAKE) handoff-set || status=1; exit $$status
 
 clean-ci:
 	rm -rf $(BUILD)/ci-run $(BUILD)/ci-bench $(BUILD)/ci-equiv $(BUILD)/ci-early $(BUILD)/ci-place $(BUILD)/ci-pnr
