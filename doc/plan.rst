@@ -282,6 +282,27 @@ beside the test pins. Every macro has a 2 um halo.
 
 Signals use M1 to M7. M8 and M9 carry power only.
 
+Where the cells lie
+-------------------
+
+The placer fills the core unevenly, and the pictures show why. The write port's 1,035 pins take
+about 104 um of the south edge (41 to 145 um), and the write ingress (1,049 registers) lies in a
+strip along it, under the lower macro row. The channel statistics (3,848 registers, the largest
+register group) read every write beat and feed the outlier selection, which sits beside S and I.
+The widest free area near the ingress is the west flank, 46 um wide over the full height, so the
+statistics fill it, and that flank is the densest part of the core. The read pipeline
+(3,920 registers), the merge and the egress sit in the north-east, between V, the upper row and
+the read pins in the east third of the north edge. The south-east, under V and east of I, is
+the farthest point from both ports and is left nearly empty.
+
+We tried the write pins in the east part of the south edge (120 um onward), so that the
+ingress would lie under S, I and V and the statistics could move into the empty south-east.
+At global route it was worse on every count: the ingress had only the 22 um below the macro
+row to fit in, 1,740 gcell edges ran over the adjusted capacity (186 with the pins where they
+are), and the routed wire grew from 743,466 to 790,034 um. Setup slack at SS on the global
+routes was about the same (38.4 against 35.7 ps). The pin span therefore stays, with the
+statistics in the west.
+
 Power
 =====
 
@@ -297,6 +318,14 @@ current: M1 and M2 rails, M5 straps 0.12 um wide at 5.4 um pitch, M6 0.288 um at
 0.544 um at 10.8 um, and M8 and M9 1.5 um at 5.0 um. Over the macros M5 to M7 are twice as dense,
 except over V, where M6 is left as it is for the bus. The drop on the floorplan, before
 placement, was 0.87% on VDD and 1.04% on VSS.
+
+The first recorded layout dropped 2.31% on VDD, and the worst cells were clock and slew buffers
+at the ends of rows beside a macro's halo (at 143.3, 88.8 um beside D7, and at 76.4, 24.0 um
+beside D1). A row ends 2 um from its macro, and the nearest M5 strap of the net could stand up to
+5.4 um further in, so those cells drew their current along several microns of rail. The grid
+stage now adds an M5 strap of each net within 1.5 um of every such column of row ends where none
+stands, 13 straps in all, and a second pass of the grid generator drops their vias to the rails
+and to the M6 straps.
 
 .. list-table:: Grid trials on the floorplan
    :header-rows: 1
