@@ -100,7 +100,7 @@ $(PNR_DIR)/kvc_slice_routed.png: $(call pnr_stamp,routed_picture)
 
 $(eval $(call stamp_rule,floorplan_picture,$(PNR_RESULTS)/6_final.def flow/picture.tcl))
 $(PNR_DIR)/kvc_slice_floorplan.png: $(call pnr_stamp,floorplan_picture)
-	PICTURE_STYLE=floorplan PICTURE_DEF=$(PNR_RESULTS)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=800 \
+	PICTURE_STYLE=floorplan PICTURE_DEF=$(PNR_RESULTS)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=1000 \
 		QT_QPA_PLATFORM=offscreen timeout 600 $(OPENROAD) -no_splash -exit flow/picture.tcl
 
 .PHONY: floorplan pdn place floorplan-check layout-picture routed-picture floorplan-picture
