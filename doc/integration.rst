@@ -112,11 +112,9 @@ its own reference register for the port budgets, so its slacks are not the sessi
 setup slack in the functional mode at SS is 44.7 ps there and 36.2 ps in the session). The figures
 in the table do not depend on the reference register.
 
-The figures below come from **the layout in build/pnr at the time of writing** (placeholder, to be
-replaced by the signed-off run). That layout's GDS has SHA-256
-``ad50f1f1424f0370d326ce0ec2df34e3b035fbd066fec56c32b7288867c6d4f0``, the one that
-``build/signoff/kvc_slice/report.json`` read, and the table was generated at commit ``345c3dc``.
-It is rewritten with::
+The figures below come from the signed-off layout, built from a clean build folder by the
+scripts of commit ``f9e7f9f`` (the layout of ``runs/005-release-signoff.rst``). The table is
+rewritten with::
 
     python3 scripts/liberty_vs_signoff.py --results build/pnr/results --work build/liberty-check
 
@@ -132,75 +130,75 @@ It is rewritten with::
    * - ``wr_data[0]``
      - setup
      - ``clk``
-     - -98.4
-     - -96.0
-     - +2.4
+     - -93.6
+     - -91.0
+     - +2.6
    * - ``wr_data[0]``
      - hold
      - ``clk``
-     - 210.3
-     - 206.8
+     - 219.7
+     - 216.2
      - -3.5
    * - ``rd_data[0]``
      - clock to output, max
      - ``clk``
-     - 592.8
-     - 622.7
-     - +29.9
+     - 620.3
+     - 650.9
+     - +30.6
    * - ``rd_data[0]``
      - clock to output, min
      - ``clk``
-     - 546.7
-     - 519.7
-     - -26.9
+     - 572.7
+     - 544.1
+     - -28.6
    * - ``pt_in_data[0]``
      - setup
      - ``clk``
-     - -113.1
-     - -111.5
-     - +1.6
+     - -157.8
+     - -155.8
+     - +1.9
    * - ``pt_in_data[0]``
      - hold
      - ``clk``
-     - 215.5
-     - 213.1
-     - -2.4
+     - 259.4
+     - 256.6
+     - -2.8
    * - ``pt_out_data[0]``
      - clock to output, max
      - ``clk``
-     - 570.1
-     - 601.2
-     - +31.1
+     - 575.8
+     - 608.8
+     - +33.1
    * - ``pt_out_data[0]``
      - clock to output, min
      - ``clk``
-     - 540.2
-     - 515.2
-     - -25.0
+     - 543.9
+     - 520.1
+     - -23.8
    * - ``tms``
      - setup
      - ``tck``
-     - 197.6
-     - 198.3
-     - +0.7
+     - 213.4
+     - 213.6
+     - +0.2
    * - ``tms``
      - hold
      - ``tck``
-     - -10.7
-     - -11.6
-     - -0.9
+     - -20.9
+     - -21.6
+     - -0.7
    * - ``tdo``
      - clock to output, max (falling edge)
      - ``tck``
-     - 284.8
-     - 300.5
-     - +15.7
+     - 251.8
+     - 266.6
+     - +14.7
    * - ``tdo``
      - clock to output, min (falling edge)
      - ``tck``
-     - 262.1
-     - 250.4
-     - -11.8
+     - 230.1
+     - 220.3
+     - -9.8
 
 Setup and hold agree within 4 ps. We have not traced the few picoseconds left, which are of the
 size that reading the Liberty's tables linearly between their index points gives. The negative
@@ -210,10 +208,10 @@ through a few gates while the clock takes about 370 ps to reach the registers at
 The clock-to-output figures differ by about 5%, because the Liberty's output arcs are nominal
 while its setup and hold already include the derates of ``constraints/kvc_clocks.sdc``. The
 session stretches the maximum by 1.05 and shrinks the minimum by 0.95. With the derates taken out
-of the session, every output agrees with the Liberty within 2.5 ps and the inputs move 10 to 28 ps
-away from it. The chip's timing must therefore derate the block's cell delays as it derates any
-other cell. Without that derate the block's outputs would appear up to 31 ps early for setup and
-27 ps late for hold at SS.
+of the session (tried on the layout before this one), every output agreed with the Liberty within
+2.5 ps and the inputs moved 10 to 28 ps away from it. The chip's timing must therefore derate
+the block's cell delays as it derates any other cell. Without that derate the block's outputs would appear up to 33 ps early for setup and
+29 ps late for hold at SS.
 
 Clocks, resets and modes
 ========================
