@@ -66,8 +66,10 @@ def main():
         sys.exit("merge_gds: more than one top cell is left")
 
     empty = sorted(name for name in placed if layout.cell(name).is_empty())
+    # No timestamps, so that the same layout streams to the same bytes
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
+    save.gds2_write_timestamps = False
     layout.write(args.out, save)
     print(f"merge_gds: {args.out} with top cell {top.name}, {len(placed)} cell masters, "
           f"{vias} via cells; without a layout: {', '.join(empty) or 'none'}")
