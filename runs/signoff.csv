@@ -4,16 +4,16 @@ kvc_slice,bench_passthrough_cycles,2
 kvc_slice,bench_read_after_write_cycles,4
 kvc_slice,bench_read_vectors_per_kcycle,250
 kvc_slice,bench_write_vectors_per_kcycle,250
-kvc_slice,cell_area_um2,10866
+kvc_slice,cell_area_um2,10907.3
 kvc_slice,core_area_um2,36187.4
 kvc_slice,die_area_um2,37895.3
 kvc_slice,excepted_endpoints,488
 kvc_slice,exceptions,21
-kvc_slice,hold_slack_ns,0.009665
+kvc_slice,hold_slack_ns,0.010853
 kvc_slice,max_delays_ns,1
 kvc_slice,period_ns,1
-kvc_slice,power_mw,97.695
-kvc_slice,setup_slack_ns,0.044658
+kvc_slice,power_mw,98.0768
+kvc_slice,setup_slack_ns,0.051178
 kvc_slice,synth_cells,49796
 kvc_slice,timed_endpoints,142139
-kvc_slice,wire_length_um,743434
+kvc_slice,wire_length_um,741947
