@@ -113,7 +113,7 @@ setup slack in the functional mode at SS is 44.7 ps there and 36.2 ps in the ses
 in the table do not depend on the reference register.
 
 The figures below come from the signed-off layout, built from a clean build folder by the
-scripts of commit ``f9e7f9f`` (the layout of ``runs/005-release-signoff.rst``). The table is
+scripts of commit ``12db949`` (the layout of ``runs/005-release-signoff.rst``). The table is
 rewritten with::
 
     python3 scripts/liberty_vs_signoff.py --results build/pnr/results --work build/liberty-check

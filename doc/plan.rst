@@ -214,6 +214,21 @@ run, while the done flag is low, and done rises a cycle after they load. The TAP
 only while its synchronized done flag is high, so they are stable whenever it does. Busy falls
 a cycle after done rises, so the TAP never sees both low between a run and its result.
 
+Clock tree
+----------
+
+``clk`` reaches about 16,700 register clock pins and the 11 SRAMs through one tree of LVT
+buffers (BUFx4 to BUFx12f, with a BUFx16f at the root), in clusters of at most 24 sinks within
+40 um. The tree is planned with M5's resistance, since its upper levels are routed on M5 to M7.
+The SRAMs are taken off the tree that the builder would give them alone and hung on the register
+tree above their own collar registers, at the lowest level that clocks each macro at least 20 ps
+before the earliest register that writes it, because the macros want 50 ps of hold on every
+input. The registers that capture inputs are built 12 ps ahead of the rest, which saves most of
+the hold cells that the 1,300 input paths would take, and hold repair adds the rest behind the
+port buffers. The specification keeps every port register within 50 ps of the mean arrival. In
+the recorded sign-off run the mean arrival at SS is 382 ps, and the port registers lie within
+27.1 ps of it. ``tck`` has a small tree of its own for the 58 TAP and bridge flops.
+
 Test
 ====
 

@@ -583,12 +583,12 @@ share one waveform in shift, each chain moves one cell per cycle whatever the ed
 at ``scan_in`` in the low phase is taken at the next rising edge by a chain that starts with a
 rising-edge cell, and at the next falling edge by chain 0.
 
-A lockup latch sits between two neighbouring cells of the same edge that hang on different clocks
-or different clock-gate branches. It is a DLL latch (a DLLx1, which timing repair may upsize) on the clock and gate branch of the cell before it,
-transparent while that clock is low. The next cell therefore still sees the old value at its rising
-edge when its own branch is late, with half a period of hold margin, and the latch adds no shift
-cycle. The current layout has 42 of them, one in chain 0 between ``tck`` and ``clk`` and 41 between
-clock-gate branches.
+A lockup latch sits between two neighbouring cells of the same edge that hang on different
+clocks or different clock-gate branches. It is a DLL latch (a DLLx1, which timing repair may
+upsize) on the clock and gate branch of the cell before it, transparent while that clock is low.
+The next cell therefore still sees the old value at its rising edge when its own branch is late,
+with half a period of hold margin, and the latch adds no shift cycle. The current layout has 42
+of them, one in chain 0 between ``tck`` and ``clk`` and 41 between clock-gate branches.
 
 ASAP7's SDFHx1 and DFFASRHQNx1 have only a QN output, and each cell's QN drives the next cell's
 scan input, so every cell inverts. The bit a cell holds, which is its register's RTL value since
