@@ -71,3 +71,23 @@ runs compare their main figures with it.
      - 0
      - 52.7% used
      - ``004-recorded-signoff.rst``
+   * - write pins from 120 um, trial
+     - not committed
+     - global route, then GDS
+     - +38.4 est.
+     - 0
+     - +9.6
+     - 1,740 edges over the adjusted capacity
+     - 
+     - 65,205 cells
+     - ``005-release-signoff.rst``
+   * - margins reworked, recorded
+     - ``5c06492``
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - +51.2
+     - 0
+     - +10.9
+     - 147 edges over the adjusted capacity, none over the tracks
+     - 0
+     - 64,313 cells, 52.9% used
+     - ``005-release-signoff.rst``
