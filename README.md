@@ -9,74 +9,107 @@ also carries the neighbouring collective engine's 256-bit pass-through bus, and 
 production test: 16 scan chains ordered by placement, March C memory BIST on all macros, and
 an IEEE 1149.1 TAP that starts BIST and reads its result.
 
-![Routed kvc_slice](doc/layout.png)
+**Release 1.0** is the layout built by the scripts of commit `12db949`. The whole sign-off run on
+it (commit `5c06492`) gave SIGNOFF PASS in all four modes. The release run (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit `c2e6b4d`, as a new user runs it) rebuilt every view and also gave SIGNOFF PASS, with nothing open. Later commits change
+only documents and run records.
 
-The routed block (240.6 x 150.4 um core): the lower macro row holds dense banks D0 to D3, the
-scale store and the outlier index, the upper row D4 to D7, and the outlier value macro stands
-upright at the east end across the pass-through channel, which carries the bus on M6.
+![Floorplan of kvc_slice](doc/layout.png)
+
+The block's floorplan (240.6 x 150.4 um core): the lower macro row holds dense banks D0 to D3,
+the scale store and the outlier index, the upper row D4 to D7, and the outlier value macro
+stands upright at the east end across the pass-through channel. The bus (green) enters on M6 at
+the west edge and leaves at the east edge. The routed picture is `runs/layout_routed.png`.
 
 ## Targets and results
 
-The design is not signed off: the whole sign-off run (`signoff run signoff/kvc_slice.toml`,
-through `make signoff SIGNOFF_FLAGS=--record`) on the layout of commit `5ef4733` passed 28
-checks in all four modes, and its one open item is the pair of throughput goals below, which
-stand in `signoff/pending` because the specification's figure assumes 64 lanes. Its figures are
-recorded in `runs/signoff.csv` by that run, and short excerpts are in `runs/004-recorded-signoff.rst`.
-The figures below come from that run unless the last column says otherwise.
+Every figure below comes from the whole sign-off run (`make signoff SIGNOFF_FLAGS=--record`) on
+the layout built from a clean build folder by the scripts of commit `12db949`, unless the last
+column says otherwise. The run's figures are in `runs/signoff.csv`, and excerpts of its report
+are in `runs/005-release-signoff.rst`.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock | 1.0 ns at SS 0.63 V 100 C, hold at FF, OCV 5%, uncertainty 30/8 ps | setup +44.7 ps (SS), hold +9.7 ps (FF), all four modes | sign-off `slack` |
-| clock tree | clock-pin slew at most 60 ps, port registers near the mean | slew 27.6 ps, clk port skew 47.2 ps (window 50) | sign-off `clocks` |
-| size | about 50,000 cells, 11 macros | 49,687 cells at synthesis, 64,133 placed with scan, tree, hold and fill | sign-off `size`, `placement` |
-| write throughput | 495 vectors per 1,000 cycles (written for 64 lanes) | 250 (32 lanes: one vector every four cycles) | bench `+test=workload` |
-| read throughput | 495 vectors per 1,000 cycles (written for 64 lanes) | 250 | bench `+test=workload` |
-| pass-through latency | exactly 2 cycles | 2 | bench `+test=workload` |
-| read after write | at most 12 cycles | 4 | bench `+test=raw` |
-| BIST | under 12,000 cycles, reports macro and address | 11,271 cycles; faults in each of the 11 macros reported with macro and address, on RTL and both netlists | bench `+test=bist`, `+test=bist_fault`, sign-off `gatesim` |
-| scan | 16 chains, longest at most 2% over the shortest | 16 chains of 1,046 to 1,047 cells (0.10%); shift simulation passes through every chain | `scripts/check_chains.py`, `scripts/scan_shift_sim.py` on the final netlist |
-| Vt mix | SLVT on at most 25% of cells | 2.1% | `scripts/vt_mix.tcl` on the final DEF |
-| IR drop | 2.4% at the workload's power (3% at 1.25 times) | 2.31% VDD, 1.57% VSS (SRAM power from the specification's figures, an estimate) | sign-off `ir` |
-| power | | 97.7 mW at TT on the workload, 65.2 mW of it in the SRAMs (an estimate) | sign-off `power` |
-| utilization | 53%, 1.6:1 outline | 52.7%, 1.600 | sign-off `placement`, floorplan check |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.85% lines, 99.7% branches; 29 of 30 and 19 of 20 caught | sign-off `coverage`, `mutants` (`--only` run on commit `03d172f`) |
+| clock | 1.0 ns at SS 0.63 V 100 C, hold at FF, OCV 5%, uncertainty 30/8 ps | setup +51.2 ps (SS), hold +10.9 ps (FF), in all four modes | sign-off `slack` |
+| clock tree | clock-pin slew at most 60 ps at TT; port registers within 50 ps of the mean arrival | slew 42.7 ps; clk port registers 27.1 ps from the mean at SS | sign-off `clocks` |
+| size | about 50,000 cells, 11 macros | 49,687 cells at synthesis, 64,313 placed with scan, tree, hold cells, taps and fill | sign-off `size`, `placement` |
+| outline | die at most 37,900 um2, 53% utilization, 1.6:1 | 37,895 um2 (244.94 x 154.71 um), 52.9%, core 240.62 x 150.39 um | sign-off `goals` |
+| write throughput | at least 247 vectors per 1,000 cycles (32 lanes) | 250 | sign-off `goals`, bench `+test=workload` |
+| read throughput | at least 247 vectors per 1,000 cycles (32 lanes) | 250 | sign-off `goals`, bench `+test=workload` |
+| pass-through latency | exactly 2 cycles | 2 | sign-off `goals`, bench `+test=workload` |
+| read after write | at most 12 cycles | 4 | sign-off `goals`, bench `+test=raw` |
+| BIST | under 12,000 cycles, reports macro and address | 11,271 cycles; a fault in each of the 11 macros reported with its macro and address | sign-off `goals`, `gatesim` (`+test=bist`, `+test=bist_fault`) |
+| scan | 16 chains, longest at most 2% over the shortest | 16 chains of 1,046 or 1,047 cells (0.10%); shift simulation passes through every chain | `scripts/check_chains.py`, `scripts/scan_shift_sim.py` on the final netlist |
+| Vt mix | SLVT on at most 25% of cells | 3.3% | `scripts/vt_mix.tcl` on the final DEF |
+| IR drop | 2.4% at the workload's power (3% at 1.25 times) | 1.46% VDD, 1.31% VSS (SRAM power from the specification's figures, an estimate) | sign-off `ir` |
+| power | | 98.1 mW at TT on the workload, 65.2 mW of it in the SRAMs (an estimate) | sign-off `power` |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.85% lines, 99.7% branches; 29 of 30 and 19 of 20 caught | sign-off `coverage`, `mutants` |
+| layout | DRC, LVS, equivalence | 0 markers on 80 of 400 windows; LVS clean; final netlist equal to the RTL | sign-off `drc`, `lvs`, `equiv` |
+
+## Exit criteria
+
+Each exit criterion was judged on the final netlist and layout of the record run (commit
+`5c06492`).
+
+| criterion | run | figure |
+|---|---|---|
+| BIST passes on all 11 macros within 12,000 cycles | sign-off `gatesim`, `final/test=bist` from four start states | 11,271 cycles |
+| BIST reports an injected failure's macro and address | sign-off `gatesim`, `final/test=bist_fault` | every macro, with its number and failing address |
+| TAP: IDCODE, BYPASS, IR capture, USER_BIST | sign-off `gatesim`, `final/test=tap` and `final/test=tap_reset` | pass |
+| pass-through latency of exactly two cycles | sign-off `goals` and `gatesim`, `final/test=workload` | 2 |
+| read after write within 12 cycles | sign-off `goals` and `gatesim`, `final/test=raw` | 4 |
+| chain balance | `scripts/check_chains.py` in `make signoff` | 1,046 to 1,047 cells, 0.10% |
+| Vt mix | `scripts/vt_mix.tcl` in `make signoff` | 3.3% SLVT |
+| IR drop | sign-off `ir` | 1.46% VDD, 1.31% VSS |
+| hand-off views | `make handoff-set` in `make signoff`, `build/handoff/views.txt` | 14 views, each with its SHA-256 |
 
 ## Status
 
 Closed:
-- specification (`doc/interface.rst`), plan (`doc/plan.rst`), review table (`doc/design_review.rst`),
-  integration and test notes (`doc/integration.rst`, `doc/test.rst`)
+- specification (`doc/interface.rst`), plan (`doc/plan.rst`), review table
+  (`doc/design_review.rst`), integration notes (`doc/integration.rst`), test description
+  (`doc/test.rst`) and release notes (`doc/release.rst`)
 - reference model (`model/`) and its golden vectors (`tests/cases/`)
-- the whole RTL at full size (`rtl/`), with `LANES` = 32 after the first synthesis; RTL frozen
-  after the first full pass (see the plan)
+- the whole RTL at full size (`rtl/`), with `LANES` = 32 after the first synthesis, frozen after
+  the first full pass
 - the self-checking testbench (`tb/`), twelve runs, passing in Verilator and in the four-state
   simulator, on RTL and on the synthesized and final netlists
-- the flow from synthesis to GDS and the hand-off views (`make handoff`), and CI (`make ci`)
-- the project's own checks on the final layout (`make project-checks`): Vt mix, chains, scan
-  shift simulation, four-state reset check on RTL and final netlist
-- a whole sign-off run in all four modes at SS and FF on the layout of `5ef4733`, recorded in
-  `runs/signoff.csv` (written by `signoff run --record`); every check passed but the throughput
-  goals below and the record check, which failed only on the pending row that the run made stale
-- the outline, held by goals in `signoff/kvc_slice.toml` since RTL freeze
+- the flow from synthesis to GDS and the hand-off set (`make handoff`), and CI (`make ci`)
+- the project's own checks on the final layout (`make project-checks`), each shown to fail on a
+  planted fault
+- issue of the margins: the clk port registers are 27.1 ps from the mean arrival at SS (47.2 ps
+  before, window 50), with a 12 ps lead on the input registers and hold cells behind the port
+  buffers; the worst drop fell from 2.31% to 1.46% on VDD with M5 straps at the row ends beside
+  the macros; the write pins stay where they are after a trial with them further east (the plan
+  says why); `runs/005-release-signoff.rst` has the before-and-after table and the drop maps
+- the whole sign-off run of `make signoff SIGNOFF_FLAGS=--record` from a clean build folder:
+  SIGNOFF PASS, 30 checks in all four modes, and the project's own checks, recorded in
+  `runs/signoff.csv`
+- the release run (`--release`) in a fresh clone: SIGNOFF PASS, 30 checks, with the record's
+  figures matched; the hand-off set in `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, final
+  netlist, SPEF, SDC per mode, the chain description and `views.txt`, which names the run and
+  its commit), and release notes in `doc/release.rst`
 
 Open:
-- the specification's throughput goals of 495 vectors per 1,000 cycles assume 64 lanes; the
-  requirements accept 32 lanes with the throughput halved, so the locked limit misstates them and
-  they stay pending
-- mutants 12 and 92 of the sign-off's default draw survive: they change only outputs that the
-  interface leaves free, as `doc/test.rst` explains
-- the clk port registers lie 47.2 ps from the mean arrival at SS, inside the 50 ps window by
-  only 2.8 ps, because the write port's input registers are clocked 30 ps early for hold
-- DRC runs on sampled windows: the recorded run and four more draws (`--seed` 2 to 5) of 80 of
-  the 400 windows each passed, which does not cover the whole die
-- the SRAMs have only typical timing views and no layout in the kit, so their paths, power and
-  drop are estimates and they stand in the GDS as empty cells of their LEF's size
+- nothing stands in `signoff/pending`; the items below are known limits of the release, each
+  written down in `doc/release.rst`
+- DRC runs on windows that the sign-off command draws: the record run and four more draws
+  (`--seed` 2 to 5) each passed on 80 of the 400 windows, and draws may overlap, so the whole die
+  has not been shown clean
+- the SRAMs have only typical timing and power views and no layout in the kit, so their paths,
+  power and drop are estimates, and they stand in the GDS as empty cells of their LEF's size
+- mutants 12 and 92 of the sign-off's draw survive; they change only outputs that the interface
+  leaves free, as `doc/test.rst` explains
+- the Liberty's clock-to-output arcs carry no on-chip derate (about 30 ps at SS), so the chip must
+  derate the block's cells (`doc/integration.rst`)
+- the clock-pin slew at TT rose from 27.6 to 42.7 ps with the new tree (limit 60 ps), at a read
+  capture register behind D3
 
 ## Building
 
-The tools are listed with their versions in `tools/README.rst`. The project also needs the
-machine's `signoff` command, which is the sign-off, OpenROAD (pictures and the floorplan check),
-Verilator and the ASAP7 platform under `$FLOW_HOME`.
+The tools are listed with their versions in `tools/README.rst`, which also says which tool runs
+each step. The project also needs the machine's `signoff` command, which is the sign-off,
+OpenROAD (pictures, the floorplan check and the port timing session), Verilator and the ASAP7
+platform under `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
@@ -86,10 +119,10 @@ Verilator and the ASAP7 platform under `$FLOW_HOME`.
 | `make synth` | synthesis into `build/synth/` |
 | `make place` | floorplan, scan swap, grid, placement and scan stitch into `build/pnr/` |
 | `make equiv` | equivalence of the placed netlist with the RTL |
-| `make handoff` | clock tree, routing, ECO, finish, GDS and Liberty views into `build/pnr/results/` |
+| `make handoff` | clock tree, routing, ECO, finish, GDS and Liberty views, then the hand-off set in `build/handoff/` |
 | `make project-checks` | the project's own checks on the final layout |
-| `make signoff` | the whole flow, `signoff run signoff/kvc_slice.toml` and the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make routed-picture` | draws the final layout into `doc/layout.png` |
+| `make signoff` | the whole flow, `signoff run signoff/kvc_slice.toml`, the project's own checks and the hand-off set (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars) |
+| `make floorplan-picture`, `make routed-picture` | draw the final layout into `doc/layout.png` and `runs/layout_routed.png` |
 
 `build/` is best made a link to a scratch folder before the first run. Every stage reruns
-when the content of its inputs changes.
+when the content of its inputs changes, and the layout repeats exactly from the same inputs.
