@@ -10,8 +10,11 @@ production test: 16 scan chains ordered by placement, March C memory BIST on all
 an IEEE 1149.1 TAP that starts BIST and reads its result.
 
 **Release 1.0** is the layout built by the scripts of commit `12db949`. The whole sign-off run on
-it (commit `5c06492`) gave SIGNOFF PASS in all four modes. The release run (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit `c2e6b4d`, as a new user runs it) rebuilt every view and also gave SIGNOFF PASS, with nothing open. Later commits change
-only documents and run records.
+it (commit `5c06492`) gave SIGNOFF PASS in all four modes. The release run (`make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone of commit `c2e6b4d`, as a new user runs it) rebuilt
+every view and also gave SIGNOFF PASS, with nothing open. Later commits change documents, run
+records and pictures, and one drops the timestamps from the GDS header, which leaves the layout
+as it was.
 
 ![Floorplan of kvc_slice](doc/layout.png)
 
