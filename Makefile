@@ -22,7 +22,7 @@ SLVT_LIMIT_PCT := 25
 
 FORCE:
 .PHONY: FORCE synth synth-counts vt-synth vt-placed sim bench model equiv early flow-checks ci power-sources signoff project-checks \
-    handoff-set clean-ci
+    handoff-set signoff-1.0 clean-ci
 
 include tools/tools.mk
 
@@ -165,7 +165,7 @@ flow-checks: $(PLACED_DEF)
 
 # Continuous integration
 CI_STEPS := bench:45 model:2 synth:10 vt-synth:2:synth place:25:synth flow-checks:5:place vt-placed:2:place \
-    equiv:25:place early:20:place floorplan-check:5:place
+    equiv:25:place early:20:place floorplan-check:5:place eco-bench:30 eco-reset-x-rtl:20
 
 ci:
 	@MAKE='$(MAKE) PNR_DIR=$(BUILD)/ci-pnr' scripts/ci_run $(BUILD)/ci-run $(CI_STEPS)
@@ -174,43 +174,116 @@ ci:
 power-sources: $(PNR_RESULTS)/power_sources.toml
 	cp $< signoff/$(TOP).power.toml
 
+# Release 1.1: the ECO on the routed 1.0 layout
+#
+# make eco-sources copies the 1.0 RTL, bench and design.json to $(ECO_DIR)/src and applies the
+# patches in eco/; the 1.0 files stay as they are. The patched RTL is synthesized on its own, and
+# the ECO stage edits the rebuilt 1.0 layout in metal only (tools/eco.mk).
+ECO_DIR ?= $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_CONFIG := signoff/$(TOP)_eco.toml
+ECO_SOURCES_IN := $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv) tb/kvc_tb.f design.json $(ECO_PATCHES) \
+    scripts/eco_sources.py
+
+.PHONY: eco-sources eco-synth eco-bench eco-reset-x-rtl eco-base-check
+
+eco-sources: $(ECO_DIR)/design.json
+
+$(ECO_DIR)/sources.sha256: FORCE
+	@scripts/stamp $@ 'eco sources $(ECO_PATCHES)' $(ECO_SOURCES_IN)
+
+$(ECO_DIR)/design.json: $(ECO_DIR)/sources.sha256
+	@python3 scripts/eco_sources.py --out $(ECO_DIR) $(ECO_PATCHES)
+
+$(ECO_RTL_FILES): $(ECO_DIR)/design.json ;
+
+include tools/eco.mk
+
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_SYNTH_RUN = $(call synth_command,$(TOP),$(ECO_SYNTH_DIR),constraints/func.sdc,flat,$(ECO_RTL_FILES))
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_DIR)/design.json FORCE
+	@scripts/stamp $@ '$(ECO_SYNTH_RUN)' tools/synth.tcl $(ECO_RTL_FILES) $(SDC_FILES) $(SDC_HELPER)
+
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
+	@echo "synthesis of the patched $(TOP), log in $(ECO_SYNTH_DIR)/synth.log"
+	@rm -rf $(ECO_SYNTH_DIR)/stages
+	@$(ECO_SYNTH_RUN) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+
+# The rebuilt 1.0 layout, on which the ECO works, is the one that release 1.0 signed off
+eco-base-check: $(FINAL_DEF) $(FINAL_GDS)
+	@sha256sum --strict -c eco/release-1.0.sha256
+
+# Four-state reset check of the patched RTL
+eco-reset-x-rtl: $(ECO_DIR)/design.json
+	@$(MAKE) reset-x-rtl XCHECK_RTL='$(ECO_RTL_FILES)' XCHECK_DIR=$(ECO_DIR)/checks/xcheck
+
+# The patched bench on the patched RTL, as sign-off runs it
+ECO_BENCH_DIR ?= $(BUILD)/ci-eco-bench
+
+eco-bench: $(ECO_DIR)/design.json
+	signoff run $(ECO_CONFIG) -D eco=$(ECO_DIR) -j $(TOOL_THREADS) --out $(ECO_BENCH_DIR) --only lock,design,bench
+
 # The project's own checks on the final layout: what the sign-off command doesn't measure
 FINAL_NETLIST ?= $(PNR_RESULTS)/6_final.v
 FINAL_CHAINS ?= $(PNR_RESULTS)/chains.json
+PROJECT_CHECK_DIR ?= $(BUILD)
 
 project-checks: $(FINAL_DEF) $(FINAL_NETLIST)
 	@status=0; \
 	    tclsh scripts/vt_mix.tcl $(FINAL_DEF) $(SLVT_LIMIT_PCT) || status=1; \
 	    python3 scripts/check_chains.py --netlist $(FINAL_NETLIST) --chains $(FINAL_CHAINS) || status=1; \
 	    python3 scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST) --chains $(FINAL_CHAINS) \
-	        --work $(BUILD)/scan-shift || status=1; \
-	    $(MAKE) reset-x-rtl || status=1; \
-	    $(MAKE) reset-x-netlist XCHECK_NETLIST=$(FINAL_NETLIST) XCHECK_DIR=$(BUILD)/xcheck/final || status=1; \
+	        --work $(PROJECT_CHECK_DIR)/scan-shift || status=1; \
+	    $(MAKE) reset-x-rtl XCHECK_RTL='$(XCHECK_RTL)' XCHECK_DIR=$(PROJECT_CHECK_DIR)/xcheck || status=1; \
+	    $(MAKE) reset-x-netlist XCHECK_NETLIST=$(FINAL_NETLIST) XCHECK_DIR=$(PROJECT_CHECK_DIR)/xcheck/final || status=1; \
 	    if [ $$status -ne 0 ]; then echo "project checks: FAIL"; exit 1; fi; echo "project checks: PASS"
 
 # Hand-off set: the views under the block's own names, the chain description, and views.txt with
 # each file's sha256, the checkout's commit and the sign-off report's verdict
-HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_VIEWS := $(FINAL_GDS) $(foreach corner,slow typical fast,$(PNR_RESULTS)/$(TOP)_$(corner).lib)
-SIGNOFF_REPORT ?= $(BUILD)/signoff/$(TOP)/report.json
+HANDOFF_RESULTS ?= $(ECO_RESULTS)
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_VIEWS = $(HANDOFF_RESULTS)/6_final.gds $(foreach corner,slow typical fast,$(HANDOFF_RESULTS)/$(TOP)_$(corner).lib)
+SIGNOFF_REPORT ?= $(BUILD)/signoff/$(TOP)-eco/report.json
 
-handoff: handoff-set
-
-handoff-set: $(HANDOFF_VIEWS) $(FINAL_DEF) $(FINAL_NETLIST)
+handoff-set: $(HANDOFF_VIEWS) $(HANDOFF_RESULTS)/6_final.def $(HANDOFF_RESULTS)/6_final.v
 	@mkdir -p $(HANDOFF_DIR)
-	python3 scripts/chain_description.py --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) --chains $(FINAL_CHAINS) \
-	    --out $(HANDOFF_DIR)/$(TOP)_chains.csv
-	python3 scripts/handoff_views.py --results $(PNR_RESULTS) --chains $(HANDOFF_DIR)/$(TOP)_chains.csv \
+	python3 scripts/chain_description.py --netlist $(HANDOFF_RESULTS)/6_final.v --def $(HANDOFF_RESULTS)/6_final.def \
+	    --chains $(FINAL_CHAINS) --out $(HANDOFF_DIR)/$(TOP)_chains.csv
+	python3 scripts/handoff_views.py --results $(HANDOFF_RESULTS) --chains $(HANDOFF_DIR)/$(TOP)_chains.csv \
 	    --out $(HANDOFF_DIR) --signoff-report $(SIGNOFF_REPORT)
 
-# Sign-off of the routed design, outside CI: the command, the project's own checks, then the
-# hand-off set, whose list names the run's verdict. SIGNOFF_FLAGS=--record writes the run's
-# figures to runs/signoff.csv.
+# Sign-off outside CI. make signoff judges release 1.1: it rebuilds the 1.0 layout, applies the
+# ECO, and runs the sign-off command on the ECO's configuration while the project's own checks run
+# on the ECO's layout, then writes the hand-off set from it. make signoff-1.0 does the same for the
+# 1.0 layout, with its hand-off set in $(BUILD)/handoff-1.0. SIGNOFF_FLAGS=--record writes the
+# run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST) views
-	@status=0; signoff run $(CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	    $(MAKE) project-checks || status=1; \
-	    $(MAKE) handoff-set || status=1; exit $$status
+
+# $(call signoff_with_checks,CONFIG,LOG,CHECK ARGUMENTS): both in parallel; either failing fails
+signoff_with_checks = status=0; mkdir -p $(BUILD); \
+    echo "sign-off of $(1) with -j $(TOOL_THREADS), log in $(2)"; \
+    ( signoff run $(1) -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) > $(2) 2>&1 ) & run=$$!; \
+    $(MAKE) project-checks $(3) || status=1; \
+    wait $$run || status=1; \
+    grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF" $(2) || tail -n 20 $(2); exit $$status
+
+signoff: eco-base-check eco-layout eco-gds eco-views $(ECO_SYNTH_NETLIST) $(ECO_DIR)/design.json $(FINAL_DEF) \
+    $(FINAL_GDS) views
+	@$(call signoff_with_checks,$(ECO_CONFIG),$(BUILD)/signoff-eco.log,FINAL_DEF=$(ECO_RESULTS)/6_final.def \
+	    FINAL_NETLIST=$(ECO_RESULTS)/6_final.v XCHECK_RTL='$(ECO_RTL_FILES)' PROJECT_CHECK_DIR=$(ECO_DIR)/checks)
+	$(MAKE) handoff-set
+
+signoff-1.0: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST) views
+	@$(call signoff_with_checks,$(CONFIG),$(BUILD)/signoff-1.0.log,)
+	$(MAKE) handoff-set HANDOFF_RESULTS=$(PNR_RESULTS) HANDOFF_DIR=$(BUILD)/handoff-1.0 \
+	    SIGNOFF_REPORT=$(BUILD)/signoff/$(TOP)/report.json
 
 clean-ci:
-	rm -rf $(BUILD)/ci-run $(BUILD)/ci-bench $(BUILD)/ci-equiv $(BUILD)/ci-early $(BUILD)/ci-place $(BUILD)/ci-pnr
+	rm -rf $(BUILD)/ci-run $(BUILD)/ci-bench $(BUILD)/ci-equiv $(BUILD)/ci-early $(BUILD)/ci-place $(BUILD)/ci-pnr \
+	    $(BUILD)/ci-eco-bench
