@@ -43,3 +43,27 @@ $(XCHECK_DIR)/cells/slvt.v: $(CELL_FILES)
 
 reset-x-netlist: $(XCHECK_NETLIST) $(XCHECK_MODELS) $(XCHECK_BENCH) $(CELL_FILES) $(XCHECK_VT_CELLS)
 	@$(call xcheck_run,netlist,$(XCHECK_NETLIST) $(XCHECK_MODELS) $(addprefix -v ,$(CELL_FILES) $(XCHECK_VT_CELLS)) -nospecify)
+
+# One run of the testbench on a netlist, with the kit's cell models and no delays:
+# make netlist-run NETLIST_RUN_NETLIST=NETLIST NETLIST_RUN_DESIGN=DESIGN.json NETLIST_RUN_ARGS='+test=NAME'
+# The bench's files come from the design file's bench list, and the run passes only on its PASS line.
+NETLIST_RUN_DIR ?= $(BUILD)/netlist-run
+NETLIST_RUN_NETLIST ?= $(PNR_RESULTS)/6_final.v
+NETLIST_RUN_DESIGN ?= design.json
+NETLIST_RUN_ARGS ?= +test=workload
+NETLIST_RUN_SEED ?= 1
+NETLIST_RUN_SECONDS := 1800
+
+.PHONY: netlist-run
+netlist-run: $(NETLIST_RUN_NETLIST) $(XCHECK_MODELS) $(CELL_FILES) $(XCHECK_VT_CELLS)
+	@mkdir -p $(NETLIST_RUN_DIR)
+	@bench=$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' \
+	    $(NETLIST_RUN_DESIGN)); \
+	    echo "$(NETLIST_RUN_ARGS) on $(NETLIST_RUN_NETLIST), log in $(NETLIST_RUN_DIR)/run.log"; \
+	    status=0; timeout $(NETLIST_RUN_SECONDS) poppy sim $(NETLIST_RUN_NETLIST) $(XCHECK_MODELS) \
+	    $(addprefix -v ,$(CELL_FILES) $(XCHECK_VT_CELLS)) -nospecify $$bench --top kvc_tb --seed $(NETLIST_RUN_SEED) \
+	    --threads $(TOOL_THREADS) --timescale 1ns/1ps $(NETLIST_RUN_ARGS) > $(NETLIST_RUN_DIR)/run.log 2>&1 || status=$$?; \
+	    grep -E "BENCH (PASS|FAIL)|ERROR|error" $(NETLIST_RUN_DIR)/run.log | head -n 20 || tail -n 5 $(NETLIST_RUN_DIR)/run.log; \
+	    if [ $$status -ne 0 ]; then echo "netlist run: FAIL, exit $$status"; exit 1; fi; \
+	    tail -n 3 $(NETLIST_RUN_DIR)/run.log | grep -q "BENCH PASS" || { echo "netlist run: FAIL, no PASS line"; exit 1; }; \
+	    echo "netlist run: PASS"
