@@ -67,3 +67,12 @@ netlist-run: $(NETLIST_RUN_NETLIST) $(XCHECK_MODELS) $(CELL_FILES) $(XCHECK_VT_C
 	    if [ $$status -ne 0 ]; then echo "netlist run: FAIL, exit $$status"; exit 1; fi; \
 	    tail -n 3 $(NETLIST_RUN_DIR)/run.log | grep -q "BENCH PASS" || { echo "netlist run: FAIL, no PASS line"; exit 1; }; \
 	    echo "netlist run: PASS"
+
+# The TAP examples of the test description, replayed on RTL: $(call tap_example_command,RTL FILES,LOG)
+TAP_EXAMPLE_BENCH := tests/tap_example/kvc_tap_example_tb.sv
+tap_example_command = mkdir -p $(dir $(2)); status=0; \
+    timeout 600 poppy sim -v $(CELL_SEQ) $(1) $(XCHECK_MODELS) $(TAP_EXAMPLE_BENCH) --top kvc_tap_example_tb \
+    --seed 1 --threads $(TOOL_THREADS) --timescale 1ns/1ps > $(2) 2>&1 || status=$$?; \
+    grep -E "^tap example:" $(2) || tail -n 5 $(2); \
+    if [ $$status -ne 0 ]; then echo "tap example: FAIL, exit $$status, log in $(2)"; exit 1; fi; \
+    grep -q "^tap example: PASS" $(2) || { echo "tap example: FAIL, no PASS line in $(2)"; exit 1; }
