@@ -165,7 +165,7 @@ flow-checks: $(PLACED_DEF)
 
 # Continuous integration
 CI_STEPS := bench:45 model:2 synth:10 vt-synth:2:synth place:25:synth flow-checks:5:place vt-placed:2:place \
-    equiv:25:place early:20:place floorplan-check:5:place eco-bench:30 eco-reset-x-rtl:20
+    equiv:25:place early:20:place floorplan-check:5:place eco-bench:30 eco-reset-x-rtl:20 tap-example:10
 
 ci:
 	@MAKE='$(MAKE) PNR_DIR=$(BUILD)/ci-pnr' scripts/ci_run $(BUILD)/ci-run $(CI_STEPS)
@@ -187,7 +187,7 @@ ECO_CONFIG := signoff/$(TOP)_eco.toml
 ECO_SOURCES_IN := $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv) tb/kvc_tb.f design.json $(ECO_PATCHES) \
     scripts/eco_sources.py
 
-.PHONY: eco-sources eco-synth eco-bench eco-reset-x-rtl eco-base-check
+.PHONY: eco-sources eco-synth eco-bench eco-reset-x-rtl eco-base-check tap-example
 
 eco-sources: $(ECO_DIR)/design.json
 
@@ -222,6 +222,10 @@ eco-base-check: $(FINAL_DEF) $(FINAL_GDS)
 # Four-state reset check of the patched RTL
 eco-reset-x-rtl: $(ECO_DIR)/design.json
 	@$(MAKE) reset-x-rtl XCHECK_RTL='$(ECO_RTL_FILES)' XCHECK_DIR=$(ECO_DIR)/checks/xcheck
+
+# The TAP examples of the test description on the patched RTL
+tap-example: $(ECO_DIR)/design.json
+	@$(call tap_example_command,$(ECO_RTL_FILES),$(ECO_DIR)/checks/tap_example.log)
 
 # The patched bench on the patched RTL, as sign-off runs it
 ECO_BENCH_DIR ?= $(BUILD)/ci-eco-bench
