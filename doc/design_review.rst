@@ -2,8 +2,8 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements before design work, by reviewers who had
-no part in it. They worked concrete cases through the plan by reading only. Every finding below
+The plan was reviewed twice against the requirements before design work, and the ECO plan of
+release 1.1 once before it was built, each time by a reviewer who had no part in it. They worked concrete cases through the plan by reading only. Every finding below
 was accepted, the plan and the specification were changed, and each serious one is tied to the
 bench run or flow step that shows it. Run names are the bench's ``+test=`` values.
 
@@ -129,3 +129,86 @@ Second review
      - The result registers have no reset and are loaded only at the end of a run while
        done is low; a reset clears only done, which the TAP then reports as "not run".
      - ``core_reset`` (capture across a reset after a failing run)
+
+Review of the release 1.1 ECO plan
+==================================
+
+The reviewer had the requirements, the TAP and BIST sections of the interface and the ECO plan,
+and worked IDCODE sharing the shift register, Update-DR under IDCODE and BYPASS, a TAP reset and a
+core reset with a request pending, and scans of 0, 1, 23, 24 and 25 bits through 1.0 and 1.1.
+These came out as the plan says, and the RTL change needed no fix. The findings were about the
+bench, the sign-off configuration and the documents. One further weakness was found while the
+bench was written, and is the last row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 30 18
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The bench starts every run with bit 0 set, so on 1.1 no run would start in ``bist``,
+       ``bist_fault``, ``core_reset``, ``tap_reset`` or ``run_bist``.
+     - breaks function
+     - The bench patch starts from bit 23 in every start task.
+     - every run of the patched bench, on the patched RTL and on the ECO netlist (gate
+       simulation)
+   * - The random TAP walks of ``tap_reset`` pass through Update-DR under USER_BIST with random
+       ``tdi``, and on 1.1 about one walk in eight would start BIST (1.0: almost never).
+     - breaks function
+     - The bench follows each walk with a model of the TAP and draws again a walk that would
+       start BIST.
+     - ``tap_reset``, seeds 1 to 12
+   * - A new ``bist_read`` run would make 13, one over the sign-off limit of 12.
+     - blocks a requirement
+     - A run may name several tests (``+test=raw,special``), each from idle ports and both
+       resets, so the bench keeps twelve runs and every check.
+     - sign-off design and bench
+   * - The interface still said bit 0 starts BIST and every scan must be 24 bits, and the test
+       description's start example would not start 1.1. Both releases read the same IDCODE.
+     - misleads the user
+     - The interface and the test description give the 1.1 rule, what 1.0 did, and a start
+       word (``0x800001``) that starts either release.
+     - ``make tap-example`` replays the documented strings on the patched RTL
+   * - A ``bist_read`` that started its failing run from bit 23 alone would fail on 1.0 before
+       any read, for the wrong reason, and the plan's reads missed Pause-DR, 1-bit reads after
+       a pass and flags set.
+     - minor
+     - ``bist_read`` starts its failing run with ``0x800001``, reads after a fail, after a pass
+       and during a run, through Pause-DR, and checks that a scan with bit 0 alone starts
+       nothing.
+     - ``bist_read``, which fails on the 1.0 netlist at the first read after the fail
+   * - The plan allowed cells to be added, but the configuration froze placement and base
+       layers, and it had no goals on the frozen figures.
+     - blocks a requirement
+     - Goals of no cell added, removed, resized or moved and at most two nets rerouted, and the
+       netlist frozen with the one AND gate excepted. A fix that needed cells would list them
+       as exceptions.
+     - sign-off frozen and goals
+   * - The frozen start is the rebuilt 1.0 layout, which might differ from the released one.
+     - blocks a requirement
+     - ``make signoff`` first checks the rebuilt DEF and GDS against the SHA-256 that the 1.0
+       release run read.
+     - ``make eco-base-check``, and a planted fault that changes the DEF
+   * - The project's netlist checks (chains, shift, four-state reset) ran on the 1.0 netlist.
+     - blocks a requirement
+     - ``make signoff`` runs them on the ECO netlist, and the hand-off set is written from it.
+     - project checks of ``make signoff``
+   * - The plan said a TAP reset clears a pending request. Only ``trst_n`` does; Test-Logic-Reset
+       by TMS only selects IDCODE, and the start still runs, in both releases.
+     - minor
+     - The ECO plan says so.
+     - ``tap_reset`` (``trst_n``); the TMS case is not run
+   * - SVF repeats the last TDI of a scan of the same length, so a read after a start would
+       start again.
+     - misleads the user
+     - The test description says to give the read's zeros explicitly.
+     - none (a note for test programs)
+   * - Any USER_BIST scan whose last bit is 1 starts BIST. A tester that leaves ``tdi`` high (the
+       standard puts a pull-up on it) or shifts ones while reading will start a run.
+     - misleads the user
+     - Kept as designed, since guarding the start would need new cells; the test description
+       says that reads shift zeros.
+     - none
+

@@ -367,7 +367,7 @@ USER_BIST register
      - on Update-DR
    * - 1:0
      - result: 0 not run, 1 running, 2 pass, 3 fail
-     - bit 0 = 1 starts BIST if it is idle
+     - ignored
    * - 5:2
      - failing macro: 0 to 7 dense banks D0 to D7, 8 scale, 9 outlier values, 10 outlier index
      - ignored
@@ -389,15 +389,25 @@ USER_BIST register
    * - 21
      - configuration between beats seen
      - ignored
-   * - 23:22
+   * - 22
      - 0
      - ignored
+   * - 23
+     - 0
+     - 1 starts BIST if it is idle
 
-The failure fields are valid when the result is 3 and read 0 otherwise. A scan that shifts in
-0 at bit 0 only reads the status, so a result can be read any number of times. Every scan of
-this register must shift exactly 24 bits. Update-DR acts on the bit that has reached bit 0, so a
-shorter scan, or one that goes from Capture-DR straight to Exit1-DR, writes back a captured bit,
-and after a fail (result 3) that bit starts a new run.
+The failure fields are valid when the result is 3 and read 0 otherwise. Update-DR acts on bit 23
+alone. It captures 0 and takes ``tdi`` on every Shift-DR cycle, so it holds the last bit shifted
+in. A scan whose last bit is 0 only reads the status, whatever its length, and Capture-DR
+straight to Exit1-DR and Update-DR reads it too. The result and the failure fields can therefore
+be read any number of times. A 24-bit scan of ``0x800000`` starts BIST when it is idle.
+
+This is the behaviour of release 1.1. Release 1.0 took the start from bit 0, which captures the
+low bit of the result, and Update-DR acted on whatever bit had reached bit 0. Every scan had to
+shift exactly 24 bits there, because a shorter scan, or Capture-DR straight to Exit1-DR, wrote a
+captured bit back, and after a fail (result 3) that bit started a new run, which cleared the
+failure fields. Both releases read the same IDCODE. A start word of ``0x800001`` starts BIST on
+either release, and a 24-bit read of zeros is safe on both.
 
 Memory BIST
 ===========

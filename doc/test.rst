@@ -174,8 +174,10 @@ five TMS ones, and through Pause-IR and Pause-DR.
 USER_BIST register
 ------------------
 
-Capture-DR loads the status below. On Update-DR only bit 0 counts: a 1 starts BIST if the core is
-idle, and a 0 leaves everything as it is, so the status can be read any number of times.
+Capture-DR loads the status below. On Update-DR only bit 23 counts: a 1 starts BIST if the core
+is idle, and a 0 leaves everything as it is. Bit 23 captures 0 and takes ``tdi`` on every Shift-DR
+cycle, so it holds the last bit shifted in, and a scan whose last bit is 0 only reads the status,
+whatever its length. The status can be read any number of times.
 
 .. list-table:: USER_BIST on Capture-DR
    :header-rows: 1
@@ -235,9 +237,21 @@ Bits 18:2 read 0 unless the result is 3. The protocol flags report the write por
 are cleared only by a core reset. The testbench checks bits 23:22 and the zero failure fields on
 every USER_BIST read of every test.
 
-Exactly 24 bits must be shifted. Update-DR acts on whatever bit has reached bit 0, and a scan that
-is shorter, or goes from Capture-DR straight to Exit1-DR, writes back a captured bit. After a fail
-that bit is 1, so such a scan starts a new run. We saw this in simulation.
+This is release 1.1. Release 1.0 started BIST from bit 0 instead, so every scan there had to shift
+exactly 24 bits: a shorter scan, or Capture-DR straight to Exit1-DR, wrote back a captured bit,
+and after a fail that bit was 1 and started a new run. Both releases read the same IDCODE. A
+program that must run on either release starts BIST with ``0x800001`` and reads with 24 zeros.
+A read must shift zeros, because a last bit of 1 starts a run, and the pull-up that the standard
+puts on ``tdi`` makes an undriven pin read 1. Note that SVF repeats the last TDI of a scan of the
+same length, so a read that follows a start must give its zeros explicitly
+(``SDR 24 TDI (000000)``), or it sends the start again.
+
+``bist_read`` plants a failure, starts the run with ``0x800001`` and then reads the status with
+zero scans of 0 (Capture-DR, Exit1-DR, Update-DR), 1, 23, 24, 25 and 40 bits and through Pause-DR,
+after the fail, after a pass and during a run. After each read it checks that no run started and
+that the fields hold. It also checks that a scan with bit 0 alone, and Update-DR under IDCODE and
+BYPASS, start nothing, and ends with a start from bit 23 alone. On the 1.0 netlist it fails at
+the first read after the fail.
 
 Macros and addresses
 --------------------
@@ -436,7 +450,7 @@ while ``tdo_en`` is high. A ``-`` marks a don't-care.
    * - start
      - 29
      - ``10000000000000000000000000110``
-     - ``---100000000000000000000000--``
+     - ``---000000000000000000000001--``
      - ``---000000000000000000000000--``
    * - wait
      - 600
@@ -453,7 +467,9 @@ The reset walks to Test-Logic-Reset and then Run-Test/Idle. The IR scan goes thr
 Select-IR, Capture-IR and four Shift-IR cycles, the last with TMS high to Exit1-IR, then
 Update-IR and back to Run-Test/Idle. Each DR scan goes through Select-DR, Capture-DR and 24
 Shift-DR cycles, the last to Exit1-DR, then Update-DR and Run-Test/Idle. The start scan shifts
-in bit 0 = 1 and returns the status from before the run (here 0, not run). The read shifts in
+in a 1 as its last bit, which lands in bit 23, and returns the status from before the run (here 0,
+not run). On release 1.0 the start scan's TDI was ``---100000000000000000000000--``, and
+``---100000000000000000000001--`` starts either release. The read shifts in
 zeros and returns 2. An IDCODE read from Run-Test/Idle after reset takes TMS ``100``, 31 zeros and
 ``110``, and returns ``10000000000001101010110100101000`` during Shift-DR, which is ``0x14B56001``.
 
@@ -488,7 +504,8 @@ With bit 17 of word ``0x93`` in D5 stuck at 0, the same sequence reads
      - 0
      - no protocol errors
 
-Both examples ran in simulation on the RTL with exactly these strings.
+``make tap-example`` replays both examples and the IDCODE read on the RTL, with exactly these
+strings, and compares TDO wherever the table gives a 0 or 1.
 
 Scan
 ====
