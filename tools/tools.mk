@@ -25,7 +25,7 @@ sim_command = poppy sim -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7
 # Equivalence of a netlist with the RTL. The reference is the RTL as word-level cells,
 # with the scan outputs taken off, because the RTL ties them low until the chains are stitched.
 equiv_reference_command = gatesyn ref --top $(TOP) --threads $(TOOL_THREADS) \
-    $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out --findings $(1).found -o $(1) $(RTL_FILES)
+    $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out --findings $(1).found -o $(1) $(EQUIV_RTL)
 
 # eqcheck refuses a path through a link and inputs in its own folder, so it runs in the real
 # folder with its inputs in in/. Only exit 0 is a pass.
