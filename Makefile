@@ -99,8 +99,10 @@ model:
 
 # Equivalence of the placed netlist with the RTL, with scan held off.
 # EQUIV_NETLIST=$(SYNTH_NETLIST) proves the synthesized netlist instead.
-EQUIV_DIR := $(BUILD)/ci-equiv
+EQUIV_DIR ?= $(BUILD)/ci-equiv
 EQUIV_NETLIST ?= $(PNR_RESULTS)/4_3_place.v
+EQUIV_RTL ?= $(RTL_FILES)
+EQUIV_SYNTH ?= $(SYNTH_NETLIST)
 EQUIV_LIBS := $(foreach vt,RVT LVT SLVT,$(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
     $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
     $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
@@ -113,7 +115,7 @@ equiv: $(EQUIV_DIR)/passed
 $(PNR_RESULTS)/4_3_place.v: $(PLACED_DEF) ;
 
 $(EQUIV_DIR)/in/ref.v.sha256: FORCE
-	@scripts/stamp $@ '$(EQUIV_REFERENCE)' $(RTL_FILES)
+	@scripts/stamp $@ '$(EQUIV_REFERENCE)' $(EQUIV_RTL)
 
 $(EQUIV_DIR)/in/ref.v: $(EQUIV_DIR)/in/ref.v.sha256
 	@$(EQUIV_REFERENCE) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -n 20 $(EQUIV_DIR)/reference.log; exit 1; }
@@ -124,10 +126,10 @@ $(EQUIV_DIR)/in/net.v.sha256: $(EQUIV_NETLIST) FORCE
 $(EQUIV_DIR)/in/net.v: $(EQUIV_DIR)/in/net.v.sha256
 	@tclsh scripts/drop_ports.tcl $(EQUIV_NETLIST) $@ $(TOP) scan_out
 
-$(EQUIV_DIR)/in/stages: $(SYNTH_NETLIST)
+$(EQUIV_DIR)/in/stages: $(EQUIV_SYNTH)
 	@mkdir -p $(@D)
 	@rm -rf $@
-	@cp -r $(SYNTH_DIR)/stages $@
+	@cp -r $(dir $(EQUIV_SYNTH))stages $@
 
 export equiv_job
 $(EQUIV_DIR)/job.yaml: FORCE
@@ -187,7 +189,7 @@ ECO_CONFIG := signoff/$(TOP)_eco.toml
 ECO_SOURCES_IN := $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv) tb/kvc_tb.f design.json $(ECO_PATCHES) \
     scripts/eco_sources.py
 
-.PHONY: eco-sources eco-synth eco-bench eco-reset-x-rtl eco-base-check tap-example
+.PHONY: eco-sources eco-synth eco-bench eco-reset-x-rtl eco-base-check tap-example eco-equiv
 
 eco-sources: $(ECO_DIR)/design.json
 
@@ -218,6 +220,11 @@ $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
 # The rebuilt 1.0 layout, on which the ECO works, is the one that release 1.0 signed off
 eco-base-check: $(FINAL_DEF) $(FINAL_GDS)
 	@sha256sum --strict -c eco/release-1.0.sha256
+
+# Equivalence of the ECO's final netlist with the patched RTL, as make equiv proves 1.0
+eco-equiv: $(ECO_RESULTS)/6_final.v $(ECO_SYNTH_NETLIST)
+	@$(MAKE) equiv EQUIV_DIR=$(ECO_DIR)/equiv EQUIV_NETLIST=$(ECO_RESULTS)/6_final.v EQUIV_SYNTH=$(ECO_SYNTH_NETLIST) \
+	    EQUIV_RTL='$(ECO_RTL_FILES)'
 
 # Four-state reset check of the patched RTL
 eco-reset-x-rtl: $(ECO_DIR)/design.json
