@@ -284,7 +284,7 @@ signoff_with_checks = status=0; mkdir -p $(BUILD); \
     wait $$run || status=1; \
     grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF" $(2) || tail -n 20 $(2); exit $$status
 
-signoff: eco-base-check eco-layout eco-gds eco-views $(ECO_SYNTH_NETLIST) $(ECO_DIR)/design.json $(FINAL_DEF) \
+signoff: eco-base-check eco-layout eco-equiv eco-gds eco-views $(ECO_SYNTH_NETLIST) $(ECO_DIR)/design.json $(FINAL_DEF) \
     $(FINAL_GDS) views
 	@$(call signoff_with_checks,$(ECO_CONFIG),$(BUILD)/signoff-eco.log,FINAL_DEF=$(ECO_RESULTS)/6_final.def \
 	    FINAL_NETLIST=$(ECO_RESULTS)/6_final.v XCHECK_RTL='$(ECO_RTL_FILES)' PROJECT_CHECK_DIR=$(ECO_DIR)/checks)
