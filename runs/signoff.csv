@@ -17,3 +17,21 @@ kvc_slice,setup_slack_ns,0.051178
 kvc_slice,synth_cells,49796
 kvc_slice,timed_endpoints,142139
 kvc_slice,wire_length_um,741947
+kvc_slice-eco,bench_bist_cycles,11271
+kvc_slice-eco,bench_passthrough_cycles,2
+kvc_slice-eco,bench_read_after_write_cycles,4
+kvc_slice-eco,bench_read_vectors_per_kcycle,250
+kvc_slice-eco,bench_write_vectors_per_kcycle,250
+kvc_slice-eco,cell_area_um2,10907.3
+kvc_slice-eco,core_area_um2,36187.4
+kvc_slice-eco,die_area_um2,37895.3
+kvc_slice-eco,excepted_endpoints,488
+kvc_slice-eco,exceptions,21
+kvc_slice-eco,hold_slack_ns,0.010853
+kvc_slice-eco,max_delays_ns,1
+kvc_slice-eco,period_ns,1
+kvc_slice-eco,power_mw,98.0769
+kvc_slice-eco,setup_slack_ns,0.051178
+kvc_slice-eco,synth_cells,50057
+kvc_slice-eco,timed_endpoints,142139
+kvc_slice-eco,wire_length_um,741947
