@@ -262,6 +262,8 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_VIEWS = $(HANDOFF_RESULTS)/6_final.gds $(foreach corner,slow typical fast,$(HANDOFF_RESULTS)/$(TOP)_$(corner).lib)
 SIGNOFF_REPORT ?= $(BUILD)/signoff/$(TOP)-eco/report.json
 
+handoff: handoff-set
+
 handoff-set: $(HANDOFF_VIEWS) $(HANDOFF_RESULTS)/6_final.def $(HANDOFF_RESULTS)/6_final.v
 	@mkdir -p $(HANDOFF_DIR)
 	python3 scripts/chain_description.py --netlist $(HANDOFF_RESULTS)/6_final.v --def $(HANDOFF_RESULTS)/6_final.def \

@@ -69,7 +69,7 @@ def git(root, *words):
     return result.stdout
 
 
-def signoff_lines(path, gds_sha, def_path):
+def signoff_lines(path, gds_path, gds_sha, def_path):
     if not path or not os.path.isfile(path):
         return [f"No sign-off report was found{f' at {path}' if path else ''}."]
     with open(path) as handle:
@@ -79,9 +79,10 @@ def signoff_lines(path, gds_sha, def_path):
     failed = [name for name, check in report.get("checks", {}).items() if check.get("status") in ("fail", "open")]
     if failed:
         lines.append(f"Checks failed or open: {', '.join(failed)}.")
-    inputs = report.get("inputs", {})
-    read = {os.path.basename(name): digest for name, digest in inputs.items()}
-    for label, name, digest in (("GDS", "6_final.gds", gds_sha), ("DEF", "6_final.def", sha256(def_path))):
+    # By path, since a run may also read another layout (the start of a frozen comparison)
+    read = {os.path.normpath(name): digest for name, digest in report.get("inputs", {}).items()}
+    for label, name, digest in (("GDS", os.path.normpath(gds_path), gds_sha),
+                                ("DEF", os.path.normpath(def_path), sha256(def_path))):
         if name not in read:
             lines.append(f"The report holds no sha256 of the {label} it read.")
         elif read[name] == digest:
@@ -127,7 +128,7 @@ def main():
              f"Checkout: commit {commit}, " +
              (f"dirty ({len(changed)} tracked files changed)." if changed else "clean."),
              ""]
-    lines += signoff_lines(options.signoff_report, gds_sha, final_def)
+    lines += signoff_lines(options.signoff_report, os.path.join(options.results, "6_final.gds"), gds_sha, final_def)
     lines += ["",
               "The three SPEF files are one extraction, because the kit has a single set of extraction rules.",
               "Every corner reads the same parasitics, and only the Liberty differs.",
