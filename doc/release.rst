@@ -1,6 +1,61 @@
-=====================
-kvc_slice release 1.0
-=====================
+==================
+kvc_slice releases
+==================
+
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with one metal-only ECO. Update-DR of USER_BIST now starts BIST from
+bit 23, which captures 0 and holds the last bit shifted in, so a scan that shifts in only zeros
+never starts a run, whatever its length. In 1.0 the start came from bit 0, and a read shorter than
+24 bits after a fail started a new run and lost the failure fields. The interface and the test
+description give the new rule, and a start word (``0x800001``) that starts either release.
+
+The change is one input of one gate, moved from the true ``data_shift[0]`` to the true
+``data_shift[23]``. No cell was added, removed, resized or moved, and the two nets whose pins
+changed were rerouted. ``doc/eco.rst`` is the plan, ``doc/design_review.rst`` has its review, and
+``runs/006-eco-signoff.rst`` the run.
+
+``make signoff`` builds release 1.1. It rebuilds the 1.0 layout and checks it against the
+SHA-256 of the 1.0 release run, applies the RTL and bench patches of ``eco/`` to a copy of the
+sources, synthesizes the patched RTL, runs the ECO stage on the 1.0 layout, and judges the
+result with ``signoff/kvc_slice_eco.toml`` while the project's own checks run on the ECO's
+layout. The whole run of that configuration at commit ``0d09e6b`` gave SIGNOFF PASS (31 checks,
+recorded in ``runs/signoff.csv`` as ``kvc_slice-eco``), with ``[frozen]`` passing against the
+rebuilt 1.0 layout and the ECO's goals met.
+
+Views
+-----
+
+``make handoff`` (and ``make signoff``, which also names the run's verdict) writes the views of
+the ECO layout into ``build/handoff/``, with the same names, kinds and corners as 1.0. Only the
+GDS, DEF, netlist, SPEF and the Liberty files change, and only where the two nets and the moved
+pin are. The chain description is the same as 1.0's, line for line, apart from its header, which names
+the netlist and layout it was traced from.
+
+Main figures
+------------
+
+Every figure of the 1.0 table below holds for 1.1, to within the rounding shown: setup +51.2 ps
+at SS, hold +10.9 ps at FF, drop 1.46% on VDD and 1.31% on VSS, power 98.1 mW, 64,313 placed
+cells. The new path from ``data_shift[23]`` to the request flop has +71.7 ps of hold at FF on
+the flow's timing. The bench has the same twelve runs as before, with ``raw`` and ``special``
+sharing one and the new ``bist_read`` added, and mutants and coverage on the patched RTL are as
+for 1.0.
+
+Known limits
+------------
+
+The limits of 1.0 below hold for 1.1, except the one on 24-bit scans. In addition:
+
+- The sign-off run's DRC windows did not reach the two rerouted nets. The detailed router and
+  ``check_drc`` over the whole die found no violation after the ECO.
+- Any USER_BIST scan whose last bit is 1 starts BIST. A tester must shift zeros while reading,
+  because the standard's pull-up makes an undriven ``tdi`` read 1.
+- Both releases read the same IDCODE, so a test program cannot tell them apart.
+
+Release 1.0
+===========
 
 Release 1.0 of ``kvc_slice`` is the layout built by the scripts of commit ``12db949`` from a
 clean build folder. The sign-off command passed it whole in all four modes at SS and FF (SIGNOFF
@@ -10,10 +65,11 @@ clone of commit ``c2e6b4d``, rebuilt every view from the committed files and als
 PASS, with nothing open and the figures within the record's bounds.
 
 Views
-=====
+-----
 
-``make handoff`` builds the views into ``build/handoff/``, and ``make signoff`` renews its list,
-``views.txt``, with the verdict of the run. The list gives each file's size and SHA-256.
+``make signoff-1.0`` builds the 1.0 views into ``build/handoff-1.0/`` and lists them in
+``views.txt`` with the verdict of the run of ``signoff/kvc_slice.toml``. The list gives each
+file's size and SHA-256.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +104,7 @@ Views
 chain description, the TAP and BIST.
 
 Main figures
-============
+------------
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +133,7 @@ Main figures
      - 3.3%
 
 Known limits
-============
+------------
 
 - The kit's SRAMs have only a typical timing and power view and no layout. Every path through an
   SRAM is timed with typical data at SS and FF (with twice the logic's derate), and the block's
@@ -91,6 +147,6 @@ Known limits
 - Two mutants of the sign-off's draw survive (12 and 92). Both change only outputs that the
   interface leaves free, as ``doc/test.rst`` explains.
 - A USER_BIST scan must shift exactly 24 bits. A shorter one writes back a captured bit, and after
-  a fail that starts a new run (``doc/interface.rst``).
+  a fail that starts a new run (``doc/interface.rst``). Release 1.1 removes this limit.
 - The TAP serves this block's test alone. It has IDCODE, BYPASS and USER_BIST but no boundary
   register, and its IDCODE's manufacturer field is 0 until the chip team sets it.

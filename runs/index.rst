@@ -91,3 +91,13 @@ runs compare their main figures with it.
      - 0
      - 64,313 cells, 52.9% used
      - ``005-release-signoff.rst``
+   * - release 1.1 ECO, recorded
+     - ``0d09e6b``
+     - metal-only ECO on the 1.0 layout, whole sign-off run, SIGNOFF PASS
+     - +51.2
+     - 0
+     - +10.9
+     - two nets rerouted
+     - 0
+     - 64,313 cells, 52.9% used, none added or moved
+     - ``006-eco-signoff.rst``
