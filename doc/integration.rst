@@ -9,8 +9,9 @@ edge. This note covers what the chip team needs beyond the interface specificati
 Views
 =====
 
-``make handoff`` builds the views from the routed block and collects them in ``build/handoff/``
-under the block's own names. The views are copied, not linked, so a later layout run cannot change
+``make handoff`` builds the views of release 1.1 from the ECO's layout (``build/eco/pnr/results``)
+and collects them in ``build/handoff/`` under the block's own names. ``make signoff-1.0`` writes
+the views of release 1.0 into ``build/handoff-1.0/`` in the same way. The views are copied, not linked, so a later layout run cannot change
 a set that has been handed over. The last step, ``make handoff-set``, also writes the scan chain
 description and ``views.txt``, which lists every file with its size and SHA-256, the commit of the
 checkout and whether it had local changes, and the verdict of the sign-off report with whether
@@ -86,12 +87,12 @@ derate of the logic for this reason.
 
 The two scripts behind ``make handoff-set`` can be run by hand on any results folder::
 
-    python3 scripts/chain_description.py --netlist build/pnr/results/6_final.v \
-        --def build/pnr/results/6_final.def --chains build/pnr/results/chains.json \
+    python3 scripts/chain_description.py --netlist build/eco/pnr/results/6_final.v \
+        --def build/eco/pnr/results/6_final.def --chains build/pnr/results/chains.json \
         --out build/handoff/kvc_slice_chains.csv
-    python3 scripts/handoff_views.py --results build/pnr/results \
+    python3 scripts/handoff_views.py --results build/eco/pnr/results \
         --chains build/handoff/kvc_slice_chains.csv --out build/handoff \
-        --signoff-report build/signoff/kvc_slice/report.json
+        --signoff-report build/signoff/kvc_slice-eco/report.json
 
 Both stop with ``FAIL`` and a non-zero exit on a missing file. The chain description also fails
 when a chain cannot be traced through the netlist, when the DEF has a line it cannot read, or
@@ -117,6 +118,9 @@ scripts of commit ``12db949`` (the layout of ``runs/005-release-signoff.rst``). 
 rewritten with::
 
     python3 scripts/liberty_vs_signoff.py --results build/pnr/results --work build/liberty-check
+
+The same comparison on the ECO layout of release 1.1 (``--results build/eco/pnr/results``) gives
+every figure of the table to within 0.1 ps.
 
 .. list-table::
    :header-rows: 1
