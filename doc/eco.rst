@@ -93,7 +93,11 @@ the outline, the placement, the base layers and the clock tree. It also keeps th
 excepted, so no other connection may change. Its goals allow no cell added, removed, resized or
 moved, and at most the two nets rerouted.
 
-The patched bench adds a run, ``bist_read``, that plants a BIST failure and reads the status with
-scans of 0, 1, 23 and 24 zero bits and with Capture-DR to Exit1-DR to Update-DR, checks that no
-run starts and the fields hold, and then starts a run with bit 23. It must fail on the 1.0 netlist
-and pass on the patched RTL and on the ECO netlist.
+The patched bench starts every run from bit 23 and adds a run, ``bist_read``. It plants a BIST
+failure, starts the run with ``0x800001`` so that 1.0 starts it too, and reads the status with
+zero scans of 0 (Capture-DR to Exit1-DR to Update-DR), 1, 23, 24, 25 and 40 bits and through
+Pause-DR, after the fail, after a pass and during a run. After each read it checks that no run
+started and that the fields hold, and it ends with a start from bit 23 alone. Sign-off allows
+twelve runs, so ``raw`` and ``special`` now share one (``+test=raw,special``), each test
+starting from idle ports and both resets. ``bist_read`` fails on the 1.0 netlist at the first
+read after the fail and passes on the patched RTL and on the ECO netlist.
