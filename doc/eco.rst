@@ -89,9 +89,9 @@ as for 1.0.
 
 The sign-off configuration of release 1.1 includes the same limits and shared settings as 1.0. Its
 ``[frozen]`` table starts from the rebuilt 1.0 layout and keeps the ports, pins and their order,
-the outline, the placement, the base layers and the clock tree. It also keeps the netlist, with the one AND gate
-excepted, so no other connection may change. Its goals allow no cell added, removed, resized or
-moved, and at most the two nets rerouted.
+the outline, the placement, the base layers and the clock tree. It also keeps the netlist, with the
+one AND gate excepted, so no other connection may change. Its goals allow no cell added, removed,
+resized or moved, and at most the two nets rerouted.
 
 The patched bench starts every run from bit 23 and adds a run, ``bist_read``. It plants a BIST
 failure, starts the run with ``0x800001`` so that 1.0 starts it too, and reads the status with
