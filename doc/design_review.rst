@@ -3,9 +3,10 @@ Design review
 =============
 
 The plan was reviewed twice against the requirements before design work, and the ECO plan of
-release 1.1 once before it was built, each time by a reviewer who had no part in it. They worked concrete cases through the plan by reading only. Every finding below
-was accepted, the plan and the specification were changed, and each serious one is tied to the
-bench run or flow step that shows it. Run names are the bench's ``+test=`` values.
+release 1.1 once before it was built, each time by a reviewer who had no part in it. They worked
+concrete cases through the plan by reading only. Every finding below was accepted, the plan and the
+specification were changed, and each serious one is tied to the bench run or flow step that shows
+it. Run names are the bench's ``+test=`` values.
 
 First review
 ============

@@ -27,11 +27,11 @@ rebuilt 1.0 layout and the ECO's goals met.
 Views
 -----
 
-``make handoff`` (and ``make signoff``, which also names the run's verdict) writes the views of
-the ECO layout into ``build/handoff/``, with the same names, kinds and corners as 1.0. Only the
-GDS, DEF, netlist, SPEF and the Liberty files change, and only where the two nets and the moved
-pin are. The chain description is the same as 1.0's, line for line, apart from its header, which names
-the netlist and layout it was traced from.
+``make handoff`` (and ``make signoff``, which also names the run's verdict) writes the views of the
+ECO layout into ``build/handoff/``, with the same names, kinds and corners as 1.0. Only the GDS,
+DEF, netlist, SPEF and the Liberty files change, and only where the two nets and the moved pin are.
+The chain description is the same as 1.0's, line for line, apart from its header, which names the
+netlist and layout it was traced from.
 
 Main figures
 ------------
