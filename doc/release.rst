@@ -22,7 +22,10 @@ sources, synthesizes the patched RTL, runs the ECO stage on the 1.0 layout, and 
 result with ``signoff/kvc_slice_eco.toml`` while the project's own checks run on the ECO's
 layout. The whole run of that configuration at commit ``0d09e6b`` gave SIGNOFF PASS (31 checks,
 recorded in ``runs/signoff.csv`` as ``kvc_slice-eco``), with ``[frozen]`` passing against the
-rebuilt 1.0 layout and the ECO's goals met.
+rebuilt 1.0 layout and the ECO's goals met. The release run, ``make signoff
+SIGNOFF_FLAGS=--release`` in a fresh clone of commit ``a23a592`` with an empty home, rebuilt the 1.0
+layout to the released SHA-256, rebuilt the ECO layout to the recorded one, and gave SIGNOFF PASS
+with nothing open and the record's figures matched.
 
 Views
 -----

@@ -127,6 +127,28 @@ router's own check covers them instead: the detailed router ended with 0 violati
 ``check_drc`` over the whole die after the ECO found 0. The drawn windows also passed with 0
 markers, as in 1.0.
 
+The release run
+===============
+
+``make signoff SIGNOFF_FLAGS=--release`` ran once in a fresh clone of commit ``a23a592``, with an
+empty home and a new build folder, in 94 minutes. It rebuilt the 1.0 layout (its DEF and GDS
+matched the 1.0 release run's SHA-256), applied the ECO to the same DEF and GDS as the record run
+(``69e18ab4`` and ``7052b786``), and ended:
+
+.. code-block:: text
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  frozen       9 of 9 items passed, 121 s
+    PASS  goals        18 of 18 items passed, 0 s
+    PASS  faults       8 of 8 items passed, 298 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS kvc_slice-eco: 31 passed; not applicable: lock, antenna, levels
+    project checks: PASS
+    PASS hand-off set: 14 views in build/handoff
+
+It opened nothing, so ``signoff/pending`` stays empty. The lock is not compared outside the
+project's folder, as for 1.0; the record run compared it and passed.
+
 Not checked
 ===========
 
@@ -134,3 +156,6 @@ Not checked
 - A Test-Logic-Reset by TMS with a start pending is not run by the bench (``trst_n`` is).
 - The ECO stage's timing is the flow's, not the sign-off's, for the new path alone; sign-off
   timed it with every other path.
+- ``make signoff-1.0`` was not run whole after the configuration was split into a shared file;
+  its configuration ran with ``--only lock,design,size`` and ``--only lock,faults``, and its
+  seven faults were caught.

@@ -101,3 +101,13 @@ runs compare their main figures with it.
      - 0
      - 64,313 cells, 52.9% used, none added or moved
      - ``006-eco-signoff.rst``
+   * - release 1.1, release run in a fresh clone
+     - ``a23a592``
+     - whole flow, ECO and sign-off with ``--release``, SIGNOFF PASS
+     - +51.2
+     - 0
+     - +10.9
+     - two nets rerouted
+     - 0
+     - 64,313 cells, 52.9% used
+     - ``006-eco-signoff.rst``

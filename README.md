@@ -14,8 +14,9 @@ bit 23 instead of bit 0, so a status read of any length never starts a run (`doc
 cell was added, removed or moved, and two nets were rerouted. `make signoff` rebuilds the 1.0
 layout, applies the ECO and judges it with `signoff/kvc_slice_eco.toml`. Its whole run at commit
 `0d09e6b` gave SIGNOFF PASS with the frozen comparison against 1.0 passing
-(`runs/006-eco-signoff.rst`). The release run of the ECO's configuration is described under
-Status.
+(`runs/006-eco-signoff.rst`), and the release run in a fresh clone of `a23a592` gave SIGNOFF PASS
+with nothing open. The figures below come from commit `0d09e6b`, and later commits change
+documents, run records and the scripts around the hand-off list.
 
 **Release 1.0** is the layout built by the scripts of commit `12db949`, with the sources in
 `rtl/` and `tb/`, which release 1.1 leaves as they are. `make signoff-1.0` builds and judges it
@@ -28,7 +29,8 @@ SIGNOFF PASS.
 The block's floorplan (240.6 x 150.4 um core): the lower macro row holds dense banks D0 to D3,
 the scale store and the outlier index, the upper row D4 to D7, and the outlier value macro
 stands upright at the east end across the pass-through channel. The bus (green) enters on M6 at
-the west edge and leaves at the east edge. The routed picture is `runs/layout_routed.png`.
+the west edge and leaves at the east edge. The routed picture is `runs/layout_routed.png`. Both
+pictures hold for 1.0 and 1.1, since the ECO changed only two short nets in the TAP.
 
 ## Targets and results
 
@@ -84,7 +86,10 @@ Closed:
   on the frozen figures, the new bench run `bist_read` (fails on the 1.0 netlist, passes on the
   patched RTL and the ECO netlist), the interface and test description for 1.1 with the replayed
   TAP examples (`make tap-example`), and the whole recorded run (SIGNOFF PASS, 31 checks)
-- RELEASE_RUN_LINE
+- the release run of 1.1 (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit
+  `a23a592`, empty home): SIGNOFF PASS with release true, 31 checks, the record's figures matched,
+  nothing opened; it rebuilt the 1.0 layout to the released SHA-256 and the ECO layout to the
+  recorded one, and its `views.txt` names that commit and verdict
 - specification (`doc/interface.rst`), plan (`doc/plan.rst`), review table
   (`doc/design_review.rst`), integration notes (`doc/integration.rst`), test description
   (`doc/test.rst`) and release notes (`doc/release.rst`)
@@ -108,7 +113,7 @@ Closed:
   the run and its commit) is now written by `make signoff-1.0`
 
 Open:
-- PENDING_LINE; the items below are known limits of the release, each
+- nothing stands in `signoff/pending`; the items below are known limits of the release, each
   written down in `doc/release.rst`
 - the DRC windows of the 1.1 run did not reach the two rerouted nets; the router and `check_drc`
   over the whole die found no violation on them
