@@ -127,6 +127,15 @@ router's own check covers them instead: the detailed router ended with 0 violati
 ``check_drc`` over the whole die after the ECO found 0. The drawn windows also passed with 0
 markers, as in 1.0.
 
+Release 1.0 after the split
+===========================
+
+The 1.0 configuration now shares its settings with 1.1 through ``signoff/kvc_slice.common.toml``.
+``make signoff-1.0`` at commit ``a82de2d`` judged the rebuilt 1.0 layout with it in 86 minutes:
+SIGNOFF PASS, 31 checks (frozen not applicable), every figure within the 1.0 record
+(``PASS record 20 of 20``), seven faults caught, the project's checks passing, and the hand-off set
+of 1.0 written to ``build/handoff-1.0/`` with the DEF and GDS of the 1.0 release.
+
 The release run
 ===============
 
@@ -156,6 +165,3 @@ Not checked
 - A Test-Logic-Reset by TMS with a start pending is not run by the bench (``trst_n`` is).
 - The ECO stage's timing is the flow's, not the sign-off's, for the new path alone; sign-off
   timed it with every other path.
-- ``make signoff-1.0`` was not run whole after the configuration was split into a shared file;
-  its configuration ran with ``--only lock,design,size`` and ``--only lock,faults``, and its
-  seven faults were caught.

@@ -20,9 +20,9 @@ documents, run records and the scripts around the hand-off list.
 
 **Release 1.0** is the layout built by the scripts of commit `12db949`, with the sources in
 `rtl/` and `tb/`, which release 1.1 leaves as they are. `make signoff-1.0` builds and judges it
-with `signoff/kvc_slice.toml`, and `make handoff-set HANDOFF_RESULTS=build/pnr/results` writes its
-views. Its whole run (commit `5c06492`) and its release run (a fresh clone of `c2e6b4d`) gave
-SIGNOFF PASS.
+with `signoff/kvc_slice.toml` and writes its views to `build/handoff-1.0/`. Its whole run (commit
+`5c06492`), its release run (a fresh clone of `c2e6b4d`) and `make signoff-1.0` at `a82de2d`, after
+its configuration was split into a shared file, gave SIGNOFF PASS.
 
 ![Floorplan of kvc_slice](doc/layout.png)
 
