@@ -22,7 +22,7 @@ SLVT_LIMIT_PCT := 25
 
 FORCE:
 .PHONY: FORCE synth synth-counts vt-synth vt-placed sim bench model equiv early flow-checks ci power-sources signoff project-checks \
-    handoff-set signoff-1.0 clean-ci
+    handoff-set power-breakdown clean-ci
 
 include tools/tools.mk
 
@@ -167,7 +167,7 @@ flow-checks: $(PLACED_DEF)
 
 # Continuous integration
 CI_STEPS := bench:45 model:2 synth:10 vt-synth:2:synth place:25:synth flow-checks:5:place vt-placed:2:place \
-    equiv:25:place early:20:place floorplan-check:5:place eco-bench:30 eco-reset-x-rtl:20 tap-example:10
+    equiv:25:place early:20:place floorplan-check:5:place reset-x-rtl:20 tap-example:10
 
 ci:
 	@MAKE='$(MAKE) PNR_DIR=$(BUILD)/ci-pnr' scripts/ci_run $(BUILD)/ci-run $(CI_STEPS)
@@ -176,69 +176,60 @@ ci:
 power-sources: $(PNR_RESULTS)/power_sources.toml
 	cp $< signoff/$(TOP).power.toml
 
-# Release 1.1: the ECO on the routed 1.0 layout
+# Release 1.1, the start of the [frozen] table of 1.2
 #
-# make eco-sources copies the 1.0 RTL, bench and design.json to $(ECO_DIR)/src and applies the
-# patches in eco/; the 1.0 files stay as they are. The patched RTL is synthesized on its own, and
-# the ECO stage edits the rebuilt 1.0 layout in metal only (tools/eco.mk).
-ECO_DIR ?= $(BUILD)/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_CONFIG := signoff/$(TOP)_eco.toml
-ECO_SOURCES_IN := $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv) tb/kvc_tb.f design.json $(ECO_PATCHES) \
-    scripts/eco_sources.py
+# Its layout is rebuilt from its release commit, so this needs the repository's history, and it
+# must equal the layout of the 1.1 release run. Variables of this make stay out of the inner one.
+RELEASE_1_1_COMMIT := a23a5920957530afbd454979ba51551d99d022a8
+RELEASE_1_1_DIR := $(BUILD)/release-1.1
+RELEASE_1_1_RESULTS := $(RELEASE_1_1_DIR)/src/build/eco/pnr/results
 
-.PHONY: eco-sources eco-synth eco-bench eco-reset-x-rtl eco-base-check tap-example eco-equiv
+.PHONY: release-1.1 release-1.1-check tap-example
 
-eco-sources: $(ECO_DIR)/design.json
+release-1.1: $(RELEASE_1_1_DIR)/matched
 
-$(ECO_DIR)/sources.sha256: FORCE
-	@scripts/stamp $@ 'eco sources $(ECO_PATCHES)' $(ECO_SOURCES_IN)
+$(RELEASE_1_1_DIR)/src/Makefile:
+	@rm -rf $(RELEASE_1_1_DIR)/src
+	@mkdir -p $(RELEASE_1_1_DIR)/src
+	git archive --format=tar $(RELEASE_1_1_COMMIT) | tar -x -C $(RELEASE_1_1_DIR)/src
 
-$(ECO_DIR)/design.json: $(ECO_DIR)/sources.sha256
-	@python3 scripts/eco_sources.py --out $(ECO_DIR) $(ECO_PATCHES)
+$(RELEASE_1_1_DIR)/matched: $(RELEASE_1_1_DIR)/src/Makefile signoff/release-1.1.sha256
+	@rm -f $@
+	@echo "release 1.1 from $(RELEASE_1_1_COMMIT), log in $(RELEASE_1_1_DIR)/build.log"
+	@env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL $(MAKE) -C $(RELEASE_1_1_DIR)/src eco-layout eco-gds \
+	    > $(RELEASE_1_1_DIR)/build.log 2>&1 || { tail -n 20 $(RELEASE_1_1_DIR)/build.log; exit 1; }
+	@$(MAKE) release-1.1-check
+	@touch $@
 
-$(ECO_RTL_FILES): $(ECO_DIR)/design.json ;
+release-1.1-check:
+	@cd $(RELEASE_1_1_RESULTS) && sha256sum --strict -c $(abspath signoff/release-1.1.sha256)
 
-include tools/eco.mk
+# The TAP examples of the test description
+tap-example: $(RTL_FILES)
+	@$(call tap_example_command,$(RTL_FILES),$(BUILD)/tap-example/tap_example.log)
 
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
-ECO_SYNTH_RUN = $(call synth_command,$(TOP),$(ECO_SYNTH_DIR),constraints/func.sdc,flat,$(ECO_RTL_FILES))
+# Leakage at SS on the workload's activity from the sign-off run, against release 1.1's figure.
+# leakage-ss-fault shows the check failing on a copy of the layout with every RVT cell in SLVT.
+LEAKAGE_DIR ?= $(BUILD)/leakage
+LEAKAGE_DEF ?= $(FINAL_DEF)
+LEAKAGE_ACTIVITY ?= $(BUILD)/signoff/$(TOP)-1.2/activity/activity.tcl
+LEAKAGE_SS_LIMIT_MW := 0
 
-eco-synth: $(ECO_SYNTH_NETLIST)
+.PHONY: leakage-ss leakage-ss-fault
 
-$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_DIR)/design.json FORCE
-	@scripts/stamp $@ '$(ECO_SYNTH_RUN)' tools/synth.tcl $(ECO_RTL_FILES) $(SDC_FILES) $(SDC_HELPER)
+leakage-ss: $(LEAKAGE_DEF)
+	@mkdir -p $(LEAKAGE_DIR)
+	@$(call leakage_command,$(LEAKAGE_DEF),$(LEAKAGE_ACTIVITY),$(LEAKAGE_SS_LIMIT_MW),$(LEAKAGE_DIR))
 
-$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
-	@echo "synthesis of the patched $(TOP), log in $(ECO_SYNTH_DIR)/synth.log"
-	@rm -rf $(ECO_SYNTH_DIR)/stages
-	@$(ECO_SYNTH_RUN) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
-
-# The rebuilt 1.0 layout, on which the ECO works, is the one that release 1.0 signed off
-eco-base-check: $(FINAL_DEF) $(FINAL_GDS)
-	@sha256sum --strict -c eco/release-1.0.sha256
-
-# Equivalence of the ECO's final netlist with the patched RTL, as make equiv proves 1.0
-eco-equiv: $(ECO_RESULTS)/6_final.v $(ECO_SYNTH_NETLIST)
-	@$(MAKE) equiv EQUIV_DIR=$(ECO_DIR)/equiv EQUIV_NETLIST=$(ECO_RESULTS)/6_final.v EQUIV_SYNTH=$(ECO_SYNTH_NETLIST) \
-	    EQUIV_RTL='$(ECO_RTL_FILES)'
-
-# Four-state reset check of the patched RTL
-eco-reset-x-rtl: $(ECO_DIR)/design.json
-	@$(MAKE) reset-x-rtl XCHECK_RTL='$(ECO_RTL_FILES)' XCHECK_DIR=$(ECO_DIR)/checks/xcheck
-
-# The TAP examples of the test description on the patched RTL
-tap-example: $(ECO_DIR)/design.json
-	@$(call tap_example_command,$(ECO_RTL_FILES),$(ECO_DIR)/checks/tap_example.log)
-
-# The patched bench on the patched RTL, as sign-off runs it
-ECO_BENCH_DIR ?= $(BUILD)/ci-eco-bench
-
-eco-bench: $(ECO_DIR)/design.json
-	signoff run $(ECO_CONFIG) -D eco=$(ECO_DIR) -j $(TOOL_THREADS) --out $(ECO_BENCH_DIR) --only lock,design,bench
+leakage-ss-fault: $(LEAKAGE_DEF)
+	@mkdir -p $(LEAKAGE_DIR)/fault
+	@sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(LEAKAGE_DEF) > $(LEAKAGE_DIR)/fault/slvt.def
+	@status=0; $(MAKE) leakage-ss LEAKAGE_DEF=$(LEAKAGE_DIR)/fault/slvt.def LEAKAGE_DIR=$(LEAKAGE_DIR)/fault \
+	    > $(LEAKAGE_DIR)/fault/check.log 2>&1 || status=$$?; \
+	    grep "^leakage_ss: FAIL" $(LEAKAGE_DIR)/fault/check.log || true; \
+	    if [ $$status -eq 0 ] || ! grep -q "^leakage_ss: FAIL.*above" $(LEAKAGE_DIR)/fault/check.log; then \
+	        echo "leakage check on an all-SLVT layout: not caught"; exit 1; fi; \
+	    echo "leakage check on an all-SLVT layout: caught"
 
 # The project's own checks on the final layout: what the sign-off command doesn't measure
 FINAL_NETLIST ?= $(PNR_RESULTS)/6_final.v
@@ -257,10 +248,10 @@ project-checks: $(FINAL_DEF) $(FINAL_NETLIST)
 
 # Hand-off set: the views under the block's own names, the chain description, and views.txt with
 # each file's sha256, the checkout's commit and the sign-off report's verdict
-HANDOFF_RESULTS ?= $(ECO_RESULTS)
+HANDOFF_RESULTS ?= $(PNR_RESULTS)
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_VIEWS = $(HANDOFF_RESULTS)/6_final.gds $(foreach corner,slow typical fast,$(HANDOFF_RESULTS)/$(TOP)_$(corner).lib)
-SIGNOFF_REPORT ?= $(BUILD)/signoff/$(TOP)-eco/report.json
+SIGNOFF_REPORT ?= $(BUILD)/signoff/$(TOP)-1.2/report.json
 
 handoff: handoff-set
 
@@ -271,11 +262,16 @@ handoff-set: $(HANDOFF_VIEWS) $(HANDOFF_RESULTS)/6_final.def $(HANDOFF_RESULTS)/
 	python3 scripts/handoff_views.py --results $(HANDOFF_RESULTS) --chains $(HANDOFF_DIR)/$(TOP)_chains.csv \
 	    --out $(HANDOFF_DIR) --signoff-report $(SIGNOFF_REPORT)
 
-# Sign-off outside CI. make signoff judges release 1.1: it rebuilds the 1.0 layout, applies the
-# ECO, and runs the sign-off command on the ECO's configuration while the project's own checks run
-# on the ECO's layout, then writes the hand-off set from it. make signoff-1.0 does the same for the
-# 1.0 layout, with its hand-off set in $(BUILD)/handoff-1.0. SIGNOFF_FLAGS=--record writes the
-# run's figures to runs/signoff.csv.
+# Power of the signed-off layout by part, unit and clock gate, from the sign-off run's folder
+POWER_RUN ?= $(BUILD)/signoff/$(TOP)-1.2
+
+power-breakdown:
+	python3 scripts/power_breakdown.py $(POWER_RUN) --rst $(POWER_RUN)/power_breakdown.rst
+
+# Sign-off outside CI. make signoff builds release 1.2 and the 1.1 layout that its [frozen] table
+# starts from, runs the sign-off command while the project's own checks run on the layout, then the
+# leakage check on the run's activity, and writes the hand-off set. SIGNOFF_FLAGS=--record writes
+# the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 # $(call signoff_with_checks,CONFIG,LOG,CHECK ARGUMENTS): both in parallel; either failing fails
@@ -286,17 +282,11 @@ signoff_with_checks = status=0; mkdir -p $(BUILD); \
     wait $$run || status=1; \
     grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF" $(2) || tail -n 20 $(2); exit $$status
 
-signoff: eco-base-check eco-layout eco-equiv eco-gds eco-views $(ECO_SYNTH_NETLIST) $(ECO_DIR)/design.json $(FINAL_DEF) \
-    $(FINAL_GDS) views
-	@$(call signoff_with_checks,$(ECO_CONFIG),$(BUILD)/signoff-eco.log,FINAL_DEF=$(ECO_RESULTS)/6_final.def \
-	    FINAL_NETLIST=$(ECO_RESULTS)/6_final.v XCHECK_RTL='$(ECO_RTL_FILES)' PROJECT_CHECK_DIR=$(ECO_DIR)/checks)
+signoff: release-1.1 $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST) views
+	@$(call signoff_with_checks,$(CONFIG),$(BUILD)/signoff.log,)
+	$(MAKE) leakage-ss
+	$(MAKE) leakage-ss-fault
 	$(MAKE) handoff-set
 
-signoff-1.0: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST) views
-	@$(call signoff_with_checks,$(CONFIG),$(BUILD)/signoff-1.0.log,)
-	$(MAKE) handoff-set HANDOFF_RESULTS=$(PNR_RESULTS) HANDOFF_DIR=$(BUILD)/handoff-1.0 \
-	    SIGNOFF_REPORT=$(BUILD)/signoff/$(TOP)/report.json
-
 clean-ci:
-	rm -rf $(BUILD)/ci-run $(BUILD)/ci-bench $(BUILD)/ci-equiv $(BUILD)/ci-early $(BUILD)/ci-place $(BUILD)/ci-pnr \
-	    $(BUILD)/ci-eco-bench
+	rm -rf $(BUILD)/ci-run $(BUILD)/ci-bench $(BUILD)/ci-equiv $(BUILD)/ci-early $(BUILD)/ci-place $(BUILD)/ci-pnr
