@@ -142,11 +142,13 @@ The release run
 ``make signoff SIGNOFF_FLAGS=--release`` ran once in a fresh clone of commit ``a23a592``, with an
 empty home and a new build folder, in 94 minutes. It rebuilt the 1.0 layout (its DEF and GDS
 matched the 1.0 release run's SHA-256), applied the ECO to the same DEF and GDS as the record run
-(``69e18ab4`` and ``7052b786``), and ended:
+(``69e18ab4`` and ``7052b786``), and ended as below. The clone had no locked copy of the
+specification's files beside it, so the lock check had nothing to compare. The command's line
+named that folder by a path outside the repository, which is replaced by a bracket below.
 
 .. code-block:: text
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         there is no [locked folder], so nothing was compared
     PASS  frozen       9 of 9 items passed, 121 s
     PASS  goals        18 of 18 items passed, 0 s
     PASS  faults       8 of 8 items passed, 298 s
