@@ -76,3 +76,9 @@ tap_example_command = mkdir -p $(dir $(2)); status=0; \
     grep -E "^tap example:" $(2) || tail -n 5 $(2); \
     if [ $$status -ne 0 ]; then echo "tap example: FAIL, exit $$status, log in $(2)"; exit 1; fi; \
     grep -q "^tap example: PASS" $(2) || { echo "tap example: FAIL, no PASS line in $(2)"; exit 1; }
+
+# Leakage of a routed DEF on a sign-off run's activity, against a limit:
+# $(call leakage_command,DEF,ACTIVITY,LIMIT_MW,REPORT_DIR). The routed DEF stands in for the
+# sign-off run's odb, which is of another database schema than laypnr reads.
+leakage_command = LEAKAGE_DEF=$(1) LEAKAGE_ACTIVITY=$(2) LEAKAGE_LIMIT_MW=$(3) LEAKAGE_REPORT=$(4)/leakage_ss.rpt \
+    $(LAYPNR) -threads $(TOOL_THREADS) -no_splash -exit scripts/leakage_ss.tcl
