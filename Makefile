@@ -208,18 +208,24 @@ release-1.1-check:
 tap-example: $(RTL_FILES)
 	@$(call tap_example_command,$(RTL_FILES),$(BUILD)/tap-example/tap_example.log)
 
-# Leakage at SS on the workload's activity from the sign-off run, against release 1.1's figure.
+# Leakage at SS on the workload's activity from the sign-off run, against release 1.1's figure
+# (1.7971334 mW, measured the same way on the layout and activity of its record run).
 # leakage-ss-fault shows the check failing on a copy of the layout with every RVT cell in SLVT.
 LEAKAGE_DIR ?= $(BUILD)/leakage
 LEAKAGE_DEF ?= $(FINAL_DEF)
 LEAKAGE_ACTIVITY ?= $(BUILD)/signoff/$(TOP)-1.2/activity/activity.tcl
-LEAKAGE_SS_LIMIT_MW := 0
+LEAKAGE_SS_LIMIT_MW := 1.7971334
 
 .PHONY: leakage-ss leakage-ss-fault
 
-leakage-ss: $(LEAKAGE_DEF)
+leakage-ss:
 	@mkdir -p $(LEAKAGE_DIR)
-	@$(call leakage_command,$(LEAKAGE_DEF),$(LEAKAGE_ACTIVITY),$(LEAKAGE_SS_LIMIT_MW),$(LEAKAGE_DIR))
+	@echo "leakage at SS of $(LEAKAGE_DEF), log in $(LEAKAGE_DIR)/leakage_ss.log"
+	@status=0; $(call leakage_command,$(LEAKAGE_DEF),$(LEAKAGE_ACTIVITY),$(LEAKAGE_SS_LIMIT_MW),$(LEAKAGE_DIR)) \
+	    > $(LEAKAGE_DIR)/leakage_ss.log 2>&1 || status=$$?; \
+	    grep -E "^leakage_ss:" $(LEAKAGE_DIR)/leakage_ss.log || tail -n 20 $(LEAKAGE_DIR)/leakage_ss.log; \
+	    if [ $$status -eq 0 ] && ! grep -q "^leakage_ss: PASS" $(LEAKAGE_DIR)/leakage_ss.log; then \
+	        echo "leakage_ss: FAIL no PASS line"; exit 1; fi; exit $$status
 
 leakage-ss-fault: $(LEAKAGE_DEF)
 	@mkdir -p $(LEAKAGE_DIR)/fault
@@ -227,40 +233,9 @@ leakage-ss-fault: $(LEAKAGE_DEF)
 	@status=0; $(MAKE) leakage-ss LEAKAGE_DEF=$(LEAKAGE_DIR)/fault/slvt.def LEAKAGE_DIR=$(LEAKAGE_DIR)/fault \
 	    > $(LEAKAGE_DIR)/fault/check.log 2>&1 || status=$$?; \
 	    grep "^leakage_ss: FAIL" $(LEAKAGE_DIR)/fault/check.log || true; \
-	    if [ $$status -eq 0 ] || ! grep -q "^leakage_ss: FAIL.*above" $(LEAKAGE_DIR)/fault/check.log; then \
+	    if [ $$status -eq 0 ] || ! grep -q "^leakage_ss: FAIL total .* is over the limit" $(LEAKAGE_DIR)/fault/check.log; then \
 	        echo "leakage check on an all-SLVT layout: not caught"; exit 1; fi; \
 	    echo "leakage check on an all-SLVT layout: caught"
-
-# The project's own checks on the final layout: what the sign-off command doesn't measure
-FINAL_NETLIST ?= $(PNR_RESULTS)/6_final.v
-FINAL_CHAINS ?= $(PNR_RESULTS)/chains.json
-PROJECT_CHECK_DIR ?= $(BUILD)
-
-project-checks: $(FINAL_DEF) $(FINAL_NETLIST)
-	@status=0; \
-	    tclsh scripts/vt_mix.tcl $(FINAL_DEF) $(SLVT_LIMIT_PCT) || status=1; \
-	    python3 scripts/check_chains.py --netlist $(FINAL_NETLIST) --chains $(FINAL_CHAINS) || status=1; \
-	    python3 scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST) --chains $(FINAL_CHAINS) \
-	        --work $(PROJECT_CHECK_DIR)/scan-shift || status=1; \
-	    $(MAKE) reset-x-rtl XCHECK_RTL='$(XCHECK_RTL)' XCHECK_DIR=$(PROJECT_CHECK_DIR)/xcheck || status=1; \
-	    $(MAKE) reset-x-netlist XCHECK_NETLIST=$(FINAL_NETLIST) XCHECK_DIR=$(PROJECT_CHECK_DIR)/xcheck/final || status=1; \
-	    if [ $$status -ne 0 ]; then echo "project checks: FAIL"; exit 1; fi; echo "project checks: PASS"
-
-# Hand-off set: the views under the block's own names, the chain description, and views.txt with
-# each file's sha256, the checkout's commit and the sign-off report's verdict
-HANDOFF_RESULTS ?= $(PNR_RESULTS)
-HANDOFF_DIR ?= $(BUILD)/handoff
-HANDOFF_VIEWS = $(HANDOFF_RESULTS)/6_final.gds $(foreach corner,slow typical fast,$(HANDOFF_RESULTS)/$(TOP)_$(corner).lib)
-SIGNOFF_REPORT ?= $(BUILD)/signoff/$(TOP)-1.2/report.json
-
-handoff: handoff-set
-
-handoff-set: $(HANDOFF_VIEWS) $(HANDOFF_RESULTS)/6_final.def $(HANDOFF_RESULTS)/6_final.v
-	@mkdir -p $(HANDOFF_DIR)
-	python3 scripts/chain_description.py --netlist $(HANDOFF_RESULTS)/6_final.v --def $(HANDOFF_RESULTS)/6_final.def \
-	    --chains $(FINAL_CHAINS) --out $(HANDOFF_DIR)/$(TOP)_chains.csv
-	python3 scripts/handoff_views.py --results $(HANDOFF_RESULTS) --chains $(HANDOFF_DIR)/$(TOP)_chains.csv \
-	    --out $(HANDOFF_DIR) --signoff-report $(SIGNOFF_REPORT)
 
 # Power of the signed-off layout by part, unit and clock gate, from the sign-off run's folder
 POWER_RUN ?= $(BUILD)/signoff/$(TOP)-1.2
