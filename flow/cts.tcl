@@ -9,19 +9,37 @@ detailed_placement
 
 set db [ord::get_db]
 set block [ord::get_db_block]
+set dbu_per_um [$block getDbUnitsPerMicron]
 
 # The platform's clock wire (51 ohm/um) is the worst of the lower layers, while the tree is
 # routed on M5 and above (19 ohm/um), so the tree is planned and timed with M5's values.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# SRAM clock pins off the tree
+# SRAM clock gates off the tree
 #
 # The tree builder gives macros a tree of their own, clocked well before the registers that
-# write and read them. Their pins are taken off here and hung on the register tree below.
+# write and read them. Each SRAM's clock gate is taken off here, moved next to the SRAM's clock
+# pin, and hung on the register tree below. The RTL's gate is the kit's smallest, which takes
+# some 180 ps at SS to drive an SRAM's clock pin, so it becomes SRAM_CLOCK_GATE.
+setting SRAM_CLOCK_GATE ICGx5_ASAP7_75t_L
+set sram_gate_master [$db findMaster $::env(SRAM_CLOCK_GATE)]
 dict for {key inst} [macro_roles] {
-    [$inst findITerm clk] disconnect
+    set gate [macro_clock_gate $inst]
+    [$gate findITerm CLK] disconnect
+    set box [[$inst findITerm clk] getBBox]
+    set macro_box [$inst getBBox]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[$box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$box xMax]} {
+        set gate_x [expr {[$macro_box xMin] - [[$gate getMaster] getWidth] - 3 * $dbu_per_um}]
+    } else {
+        set gate_x [expr {[$macro_box xMax] + 3 * $dbu_per_um}]
+    }
+    $gate setLocation $gate_x $pin_y
+    $gate setPlacementStatus PLACED
+    $gate swapMaster $sram_gate_master
 }
+detailed_placement
 
 # Input registers ahead of the mean
 #
@@ -78,15 +96,16 @@ proc clock_arrival {inst pin} {
     get_property [get_pins [$inst getName]/$pin] arrival_max_rise
 }
 
-# A branch of buffers from a net of the tree to an SRAM's clock pin, one buffer for each
-# SRAM_CLOCK_REACH of the way, the last at the pin; any earlier branch of that SRAM goes first
-setting SRAM_CLOCK_BUFFER BUFx12f_ASAP7_75t_L
+# A branch of buffers from a net of the tree to an SRAM's clock gate, one buffer for each
+# SRAM_CLOCK_REACH of the way, the last at the gate; any earlier branch of that SRAM goes first.
+# A branch drives one gate's clock pin, so small buffers serve.
+setting SRAM_CLOCK_BUFFER BUFx4_ASAP7_75t_L
 setting SRAM_CLOCK_REACH  40
 
-proc sram_branch {key sram parent} {
+proc sram_branch {key sram parent {extra 0}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set pin [$sram findITerm clk]
+    set pin [[macro_clock_gate $sram] findITerm CLK]
     $pin disconnect
     foreach inst [$block getInsts] {
         if {[string match sram_clock_buffer_${key}_* [$inst getName]]} {
@@ -104,7 +123,7 @@ proc sram_branch {key sram parent} {
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
     lassign [[[$parent getFirstOutput] getInst] getLocation] driver_x driver_y
     set way [expr {double(abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / $dbu}]
-    set count [expr {max(1, int(ceil($way / $::env(SRAM_CLOCK_REACH))))}]
+    set count [expr {max(1, int(ceil($way / $::env(SRAM_CLOCK_REACH)))) + $extra}]
 
     set master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
     set input $parent
@@ -129,6 +148,7 @@ proc sram_branch {key sram parent} {
 # SRAM_CLOCK_LEAD before the earliest register that writes it, because the macros want 50 ps of
 # hold on every input. Reads lose nothing by it, as the capture registers come later still.
 setting SRAM_CLOCK_LEAD 20
+setting SRAM_CLOCK_EXTRA_BUFFERS 8
 set sram_report {}
 dict for {key sram} [macro_roles] {
     set chain {}
@@ -174,6 +194,25 @@ dict for {key sram} [macro_roles] {
     }
     if {$source eq ""} {
         error "cts: the collar registers of $key hang on the clock port itself"
+    }
+
+    # A level of the tree is some 40 ps, so buffers are added to the branch, one at a time,
+    # while the SRAM is still clocked SRAM_CLOCK_LEAD before its writers.
+    set extra 0
+    while {$arrival <= $target && $extra < $::env(SRAM_CLOCK_EXTRA_BUFFERS)} {
+        incr extra
+        set buffers [sram_branch $key $sram [$block findNet $source] $extra]
+        estimate_parasitics -placement
+        set arrival [clock_arrival $sram clk]
+    }
+    if {$arrival > $target} {
+        if {$extra == 0} {
+            error "cts: $key is clocked at $arrival ps even from $source, later than $target ps"
+        }
+        incr extra -1
+        set buffers [sram_branch $key $sram [$block findNet $source] $extra]
+        estimate_parasitics -placement
+        set arrival [clock_arrival $sram clk]
     }
     lappend sram_report [format "%-10s clocked at %.1f ps, %.1f ps before its earliest writer, through %d buffers from %s" \
         $key $arrival [expr {$target + $::env(SRAM_CLOCK_LEAD) - $arrival}] $buffers $source]

@@ -12,6 +12,19 @@ proc macro_roles {} {
     return $roles
 }
 
+# The clock gate in front of an SRAM's clock pin
+proc macro_clock_gate {sram} {
+    set net [[$sram findITerm clk] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        error "macro_clock_gate: nothing drives [$sram getName]/clk"
+    }
+    set gate [[$net getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        error "macro_clock_gate: [$sram getName]/clk is driven by [$gate getName], not a clock gate"
+    }
+    return $gate
+}
+
 # The gap between the macro rows, in microns
 proc pass_channel {} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]

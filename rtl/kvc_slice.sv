@@ -113,6 +113,7 @@ module kvc_slice (
     .clk             (clk),
     .rst_ready       (rst_ready),
     .rst_core        (rst_core),
+    .test_enable     (scan_en),
     .wr_valid        (wr_valid),
     .wr_ready        (wr_ready),
     .wr_data         (wr_data),
@@ -234,6 +235,7 @@ module kvc_slice (
   kvc_store u_store (
     .clk             (clk),
     .rst_core        (rst_core),
+    .test_enable     (scan_en),
     .phase           (phase),
     .wreq_valid      (wreq_valid),
     .wreq_ready      (wreq_ready),

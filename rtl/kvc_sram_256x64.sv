@@ -2,6 +2,7 @@
 module kvc_sram_256x64 (
   input  logic        clk,
   input  logic        rst_core,
+  input  logic        test_enable,
 
   // Functional access
   input  logic        ce,
@@ -49,17 +50,42 @@ module kvc_sram_256x64 (
   assign macro_addr = bist_active ? bist_addr : addr;
   assign macro_wd = bist_active ? {(WIDTH / 4){bist_word}} : wdata;
 
+  // Macro clock, on only in cycles with the macro enabled. The macro does nothing without ce_in, so
+  // the gate changes no access, and it removes the clock pin's energy from every idle cycle.
+  logic macro_clk;
+
+  kvc_clock_gate u_macro_gate (
+    .clk         (clk),
+    .enable      (macro_ce),
+    .test_enable (test_enable),
+    .gclk        (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
     .rd_out  (macro_rd),
     .addr_in (macro_addr),
     .we_in   (macro_we),
     .wd_in   (macro_wd),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_ce)
   );
 
-  // Capture register. It loads every cycle and nothing sits between rd_out and its D pins.
+  // Capture register, loaded in the cycle after a read. Nothing sits between rd_out and its D pins.
+  logic read_done;
+  logic capture_clk;
+
   always_ff @(posedge clk) begin
+    read_done <= macro_ce && !macro_we;
+  end
+
+  kvc_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (test_enable),
+    .gclk        (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     rdata <= macro_rd;
   end
 
@@ -69,7 +95,16 @@ module kvc_sram_256x64 (
   logic [3:0]  expected_1;
   logic [3:0]  expected_2;
 
-  always_ff @(posedge clk) begin
+  logic expected_clk;
+
+  kvc_clock_gate u_expected_gate (
+    .clk         (clk),
+    .enable      (bist_check || check_1),
+    .test_enable (test_enable),
+    .gclk        (expected_clk)
+  );
+
+  always_ff @(posedge expected_clk) begin
     expected_1 <= bist_word;
     expected_2 <= expected_1;
   end

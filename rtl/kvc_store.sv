@@ -8,6 +8,7 @@ module kvc_store
 (
   input  logic               clk,
   input  logic               rst_core,
+  input  logic               test_enable,
   output logic               phase,
 
   // Write request
@@ -64,11 +65,18 @@ module kvc_store
     high_pending <= write_low;
   end
 
-  always_ff @(posedge clk) begin
-    if (write_low) begin
-      high_addr <= wreq_addr;
-      high_dense <= wreq_dense[511:256];
-    end
+  logic high_clk;
+
+  kvc_clock_gate u_high_gate (
+    .clk         (clk),
+    .enable      (write_low),
+    .test_enable (test_enable),
+    .gclk        (high_clk)
+  );
+
+  always_ff @(posedge high_clk) begin
+    high_addr <= wreq_addr;
+    high_dense <= wreq_dense[511:256];
   end
 
   assign write_busy = high_pending;
@@ -91,6 +99,7 @@ module kvc_store
   kvc_sram_256x64 u_dense_0 (
     .clk             (clk),
     .rst_core        (rst_core),
+    .test_enable     (test_enable),
     .ce              (low_ce),
     .we              (write_low),
     .addr            (low_addr),
@@ -109,6 +118,7 @@ module kvc_store
   kvc_sram_256x64 u_dense_1 (
     .clk             (clk),
     .rst_core        (rst_core),
+    .test_enable     (test_enable),
     .ce              (low_ce),
     .we              (write_low),
     .addr            (low_addr),
@@ -127,6 +137,7 @@ module kvc_store
   kvc_sram_256x64 u_dense_2 (
     .clk             (clk),
     .rst_core        (rst_core),
+    .test_enable     (test_enable),
     .ce              (low_ce),
     .we              (write_low),
     .addr            (low_addr),
@@ -145,6 +156,7 @@ module kvc_store
   kvc_sram_256x64 u_dense_3 (
     .clk             (clk),
     .rst_core        (rst_core),
+    .test_enable     (test_enable),
     .ce              (low_ce),
     .we              (write_low),
     .addr            (low_addr),
@@ -164,6 +176,7 @@ module kvc_store
   kvc_sram_256x64 u_dense_4 (
     .clk             (clk),
     .rst_core        (rst_core),
+    .test_enable     (test_enable),
     .ce              (high_ce),
     .we              (high_pending),
     .addr            (high_macro_addr),
@@ -182,6 +195,7 @@ module kvc_store
   kvc_sram_256x64 u_dense_5 (
     .clk             (clk),
     .rst_core        (rst_core),
+    .test_enable     (test_enable),
     .ce              (high_ce),
     .we              (high_pending),
     .addr            (high_macro_addr),
@@ -200,6 +214,7 @@ module kvc_store
   kvc_sram_256x64 u_dense_6 (
     .clk             (clk),
     .rst_core        (rst_core),
+    .test_enable     (test_enable),
     .ce              (high_ce),
     .we              (high_pending),
     .addr            (high_macro_addr),
@@ -218,6 +233,7 @@ module kvc_store
   kvc_sram_256x64 u_dense_7 (
     .clk             (clk),
     .rst_core        (rst_core),
+    .test_enable     (test_enable),
     .ce              (high_ce),
     .we              (high_pending),
     .addr            (high_macro_addr),
@@ -237,6 +253,7 @@ module kvc_store
   kvc_sram_256x32 u_scale (
     .clk             (clk),
     .rst_core        (rst_core),
+    .test_enable     (test_enable),
     .ce              (low_ce),
     .we              (write_low),
     .addr            (low_addr),
@@ -255,6 +272,7 @@ module kvc_store
   kvc_sram_256x128 u_value (
     .clk             (clk),
     .rst_core        (rst_core),
+    .test_enable     (test_enable),
     .ce              (low_ce),
     .we              (write_low),
     .addr            (low_addr),
@@ -273,6 +291,7 @@ module kvc_store
   kvc_sram_256x64 u_index (
     .clk             (clk),
     .rst_core        (rst_core),
+    .test_enable     (test_enable),
     .ce              (low_ce),
     .we              (write_low),
     .addr            (low_addr),

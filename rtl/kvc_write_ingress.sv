@@ -9,6 +9,7 @@ module kvc_write_ingress
   input  logic                  clk,
   input  logic                  rst_ready,
   input  logic                  rst_core,
+  input  logic                  test_enable,
 
   // Write port
   input  logic                  wr_valid,
@@ -103,7 +104,7 @@ module kvc_write_ingress
   end
 
   // Port register. The first part is taken from the port and the second from the rest register,
-  // which loads every cycle and is read only in the cycle after a transfer.
+  // which loads on a transfer and is read in the cycle after it.
   logic                 first_part;
   logic [PART_BITS-1:0] part_data;
   logic                 port_kind;
@@ -113,8 +114,20 @@ module kvc_write_ingress
   if (PARTS > 1) begin : g_two_parts
     logic [PART_BITS-1:0] rest_data;
 
+    logic rest_clk;
+
     always_ff @(posedge clk) begin
       first_part <= transfer;
+    end
+
+    kvc_clock_gate u_rest_gate (
+      .clk         (clk),
+      .enable      (transfer),
+      .test_enable (test_enable),
+      .gclk        (rest_clk)
+    );
+
+    always_ff @(posedge rest_clk) begin
       rest_data <= wr_data[1023 -: PART_BITS];
     end
 
