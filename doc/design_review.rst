@@ -3,7 +3,8 @@ Design review
 =============
 
 The plan was reviewed twice against the requirements before design work, and the ECO plan of
-release 1.1 once before it was built, each time by a reviewer who had no part in it. They worked
+release 1.1 and the power plan of release 1.2 once each before they were built, each time by a
+reviewer who had no part in it. They worked
 concrete cases through the plan by reading only. Every finding below was accepted, the plan and the
 specification were changed, and each serious one is tied to the bench run or flow step that shows
 it. Run names are the bench's ``+test=`` values.
@@ -212,4 +213,64 @@ bench was written, and is the last row.
      - Kept as designed, since guarding the start would need new cells; the test description
        says that reads shift zeros.
      - none
+
+Review of the release 1.2 power plan
+====================================
+
+The reviewer had the requirements, the plan with its power recovery section, the interface, and
+the drafted RTL and clock tree stage. It worked BIST on all 11 macros with the gated clocks (the
+first and last reads of a run, the ends of the descending elements, read spacings of 1, 2 and
+257 cycles, writes between reads), scan shift and at-speed capture, a core reset with the high
+half pending, power-up in four states, read after write and reads in consecutive phases, the
+gate enable's setup at SS and hold at the macro pins and the capture registers, and each new
+gate against every use of its registers. It also ran the whole bench and the four-state reset
+check on the drafted RTL, and a directed BIST test that made one macro return a wrong word at a
+chosen March C read; every case was recorded with the right macro, address, background and
+element. None of these broke the RTL. The findings were about the layout's gate, the power
+estimate and the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 30 18
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The RTL's ICGx1 drives the macro's 25 fF clock pin alone, and nothing buffers that net:
+       about 190 ps of delay at SS and an edge of 230 to 250 ps at TT, against the clock-pin
+       limit of 60 ps, on all 11 macros.
+     - breaks sign-off
+     - The clock tree stage swaps each macro's gate for an LVT ICGx5 (44 to 48 ps of edge at
+       TT by the kit's tables) and places it 3 um from the pin. The plan says that the layout's
+       gate differs from the RTL's.
+     - sign-off ``clocks``, ``electrical`` and ``equiv`` on the 1.2 layout; the flow's clock
+       pin slew line
+   * - The plan's own savings add to 17.8 mW, which leaves 80.2 mW, and the new gates, flops and
+       branch buffers cost some 0.1 to 0.3 mW back, so 80 mW was not shown.
+     - target at risk
+     - The plan states the range and the target was judged on a trial layout first: 78.35 mW
+       by sign-off's power check, so nothing further was added.
+     - sign-off ``power`` and the ``power_mw`` goal
+   * - The new branch trim pulls each SRAM's lead towards 20 ps (1.1: 24 to 45 ps), which
+       tightens hold at the macro inputs, and if the tree ran out before the target the stage
+       would remove a buffer and report a negative lead without an error.
+     - weakness
+     - The stage stops with an error in that case, and the plan says what the trim costs in
+       hold. The layout came out at 23 to 45 ps.
+     - the clock tree stage's SRAM lines; sign-off hold at FF
+   * - The documents no longer matched: the capture register "every cycle", ``high_pending``
+       unknown "only before the first clock" (it is unknown up to the fifth edge of a
+       power-up reset, as ``ce_in`` was in 1.1), the expected-word gate's cycles, the enable's
+       budget (about 850 ps, not 940), the 41 clock gates of the test description and the
+       clock tree section.
+     - documents
+     - Corrected in the plan and the test description.
+     - this review
+   * - The rest register becomes 512 gated port registers, whose gate could move them away from
+       the mean clock arrival (1.1's extreme port register was at -30.4 ps of a 50 ps window).
+     - risk, not shown
+     - None needed: on the trial layout the port registers lie from -28.7 to +7.7 ps of the
+       mean.
+     - sign-off port skew
 

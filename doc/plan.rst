@@ -56,9 +56,10 @@ mixed row. A reader takes the low half and the side macros in phase 1 and the hi
 next cycle, so it sees either both writes or neither.
 
 Each macro sits behind a wrapper (``kvc_sram_256x64``, ``kvc_sram_256x128``,
-``kvc_sram_256x32``) with its BIST collar and its capture register. The capture register
-takes ``rd_out`` every cycle with no gate in between, and the collar compares that register's
-output in parallel with the read path.
+``kvc_sram_256x32``) with its BIST collar and its capture register. From release 1.2 the
+macro's clock runs through a clock gate that opens only in cycles in which the macro is enabled,
+and the capture register loads ``rd_out`` in the cycle after a read, with no logic in between.
+The collar compares that register's output in parallel with the read path.
 
 The kit's simulation models OR each write into the old word, so we use our own models of the
 three macros (``tb/models``): a plain overwrite, unknown read data when ``ce_in`` is low, and a
@@ -220,10 +221,11 @@ Clock tree
 ``clk`` reaches about 16,700 register clock pins and the 11 SRAMs through one tree of LVT
 buffers (BUFx4 to BUFx12f, with a BUFx16f at the root), in clusters of at most 24 sinks within
 40 um. The tree is planned with M5's resistance, since its upper levels are routed on M5 to M7.
-The SRAMs are taken off the tree that the builder would give them alone and hung on the register
-tree above their own collar registers, at the lowest level that clocks each macro at least 20 ps
-before the earliest register that writes it, because the macros want 50 ps of hold on every
-input. The registers that capture inputs are built 12 ps ahead of the rest, which saves most of
+The SRAMs' clock gates are taken off the tree that the builder would give the macros alone and
+hung on the register tree above their own collar registers, at the lowest level that clocks each
+macro at least 20 ps before the earliest register that writes it, because the macros want 50 ps
+of hold on every input. Buffers added to each branch then bring the lead to within one buffer
+of 20 ps. The registers that capture inputs are built 12 ps ahead of the rest, which saves most of
 the hold cells that the 1,300 input paths would take, and hold repair adds the rest behind the
 port buffers. The specification keeps every port register within 50 ps of the mean arrival. In
 the recorded sign-off run the mean arrival at SS is 382 ps, and the port registers lie within
@@ -355,6 +357,202 @@ and to the M6 straps.
      - 1.44%
    * - bumps 70.7 um apart
      - 2.1%
+
+Power recovery of release 1.2
+-----------------------------
+
+Release 1.1 was signed off at 98.08 mW on the peak workload at TT, and the accelerator carries
+32 slices, so every milliwatt here is 32 on the chip. Release 1.2 is a new layout of the same
+outline, ports and pins, with the same function and test behaviour, and it aims at 80 mW.
+
+The figures below come from the whole sign-off run of release 1.1 (commit ``0d09e6b``), split by
+``scripts/power_breakdown.py``. Sign-off counts each macro as its Liberty power plus the
+specification's analysis figure (34 mW for the eleven), so the macro line is 31.22 mW of
+Liberty power and 34.0 mW that no change here can move.
+
+.. list-table:: Release 1.1 by part (mW)
+   :header-rows: 1
+
+   * - part
+     - slice
+     - 32 slices
+   * - macros, Liberty
+     - 31.22
+     - 999
+   * - macros, the specification's figure
+     - 34.00
+     - 1,088
+   * - clock tree
+     - 6.21
+     - 199
+   * - registers
+     - 12.84
+     - 411
+   * - combinational
+     - 13.81
+     - 442
+   * - total
+     - 98.08
+     - 3,138
+   * - of which leakage at TT
+     - 1.46
+     - 47
+
+The Liberty power of a macro is 1.345 pJ on each clock edge, enabled or not, and 0.129 mW of
+leakage. The wrappers clock every macro on every cycle, while the workload enables each on
+46.3% of cycles (24.8% writes, 21.5% reads). That is 29.6 mW of clock energy, of which 15.9 mW
+comes in cycles in which the macro does nothing.
+
+.. list-table:: Release 1.1 logic by unit (mW, internal, switching and leakage)
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - power
+     - 32 slices
+   * - clock tree
+     - 1,394
+     - 6.17
+     - 197
+   * - ``kvc_quantizer``
+     - 10,192
+     - 4.91
+     - 157
+   * - ``kvc_channel_stats``
+     - 10,660
+     - 4.64
+     - 148
+   * - ``kvc_write_ingress``
+     - 6,051
+     - 4.00
+     - 128
+   * - ``kvc_pass_through``
+     - 2,431
+     - 3.78
+     - 121
+   * - ``kvc_read_pipe``
+     - 8,871
+     - 2.79
+     - 89
+   * - ``kvc_outlier_merge``
+     - 6,451
+     - 2.10
+     - 67
+   * - ``kvc_read_egress``
+     - 7,954
+     - 1.27
+     - 41
+   * - ``kvc_store`` without the macros
+     - 5,037
+     - 2.57
+     - 82
+   * - ``kvc_outlier_select``
+     - 4,410
+     - 0.42
+     - 14
+   * - the rest
+     - 862
+     - 0.21
+     - 7
+
+Cells that the flat netlist names by number are counted with the first named register they
+drive. Of the 16,791 registers, 3,547 run on the free clock and take 6.6 mW, and a free register
+whose data never moves still takes 1.2 uW (the BIST controller's address registers). The
+largest free groups are the write ingress's two 512-bit part registers (1.86 mW), the
+quantizer's second stage (1.0 mW), the pass-through stages (1.31 mW), the eleven capture
+registers (736 flops, 1.27 mW) and the high-half hold register (264 flops, 0.33 mW). The free
+part of the clock tree (368 buffers) takes 3.72 mW and the 1,012 buffers behind the 41 clock
+gates take 2.44 mW. The quantizer's second stage, the pass-through and the part register load
+valid data on nearly every cycle of the workload, so a gate would save nothing there.
+
+Changes
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - line of the breakdown it answers
+     - enable duty
+     - expected saving
+   * - a clock gate in each wrapper in front of the macro's clock pin, enabled by the macro's
+       own ``ce_in`` (after the BIST select)
+     - macros, Liberty (clock energy in idle cycles)
+     - 0.463
+     - 15.9 mW
+   * - a clock gate on each capture register, enabled by a flop that holds "the macro read in
+       the last cycle"
+     - registers on the free clock (capture registers)
+     - 0.215
+     - 0.7 mW
+   * - a clock gate on the high-half hold register, enabled by the low-half write
+     - registers on the free clock (high-half hold)
+     - 0.248
+     - 0.25 mW
+   * - a clock gate on the write ingress's rest register, enabled by a transfer
+     - registers on the free clock (part registers)
+     - 0.50
+     - 0.3 mW
+   * - a clock gate on each collar's expected-word registers, enabled in the cycle of a BIST
+       read and the cycle after it
+     - registers on the free clock (BIST collars)
+     - 0
+     - 0.09 mW
+   * - the SRAM branches of the tree end at the macros' gates, with BUFx4 in place of BUFx12f
+     - clock tree, free part
+     - 1
+     - 0.1 mW
+   * - fewer free sinks, so fewer free leaf buffers
+     - clock tree, free part
+     - 1
+     - 0.5 mW
+
+That is about 18 mW, and the 35 new gates, the 11 ``read_done`` flops and the SRAM branch
+buffers cost some 0.1 to 0.3 mW back, which leaves release 1.2 between 79.9 and 80.5 mW by this
+estimate. The target is therefore judged on a trial layout before anything else is added.
+Leakage is 1.46 mW at TT, of which the macros take 1.42, so a move to a higher threshold voltage
+is worth at most 0.04 mW at TT. It matters at SS, where release 1.1's cells leak 0.379 mW
+against 0.044 at TT (1.797 mW in all at SS, ``make leakage-ss`` on the layout and activity of its
+record run), and 1.2 is held to that figure.
+
+Each gate is the kit's ICG behind ``kvc_clock_gate``, with its test enable on ``scan_en`` as for
+every other gate in the design, so every gated register and macro is clocked on every shift
+cycle. In capture and in function the gates follow their enables.
+
+Cases
+~~~~~
+
+Macro accesses stay exactly as they were. The macro's clock pulses at an edge only when its
+``ce_in`` is high at that edge, and a macro with ``ce_in`` low does nothing. The enable is the
+wrapper's ``macro_ce``, taken after the BIST select, so these cases need no logic of their own:
+
+- BIST on all 11 macros. The collar drives ``macro_ce`` from ``bist_enable`` while BIST runs, so
+  each March C read and write opens the gate.
+- The high half of a write lands in the cycle after the low half. ``high_pending`` is part of the
+  high half's enable, and it has no reset, so a core reset with the high half pending still
+  opens the gate and writes the high half.
+- The first cycles after power-up. The enable comes from reset flops (``phase``, the request
+  and read valids) and from ``high_pending``. With the shortest power-up reset, ``high_pending``
+  and so the high half's enable stay unknown up to the fifth clock edge, exactly as the macro's
+  ``ce_in`` was in release 1.1, while the arrays hold no data yet. After a core reset in traffic
+  every enable is known.
+- Read after write. Only read edges set ``read_done``, and the macro's output holds between
+  its accesses, so the capture register loads exactly in the cycles in which a reader or the
+  collar uses it.
+
+Timing. The gate's enable is ``ce`` through the BIST select. For a read it comes from the read
+queue's state, some eight cells from flops. The gate is clocked early, because the macro must be
+clocked 20 ps before its earliest writer for the 50 ps of hold on its inputs, and the gate's own
+delay comes on top, so the enable has about 850 ps at SS less the gate's setup of about 50 ps.
+The RTL's gate is the kit's smallest ICG, which would take some 190 ps at SS to drive the
+macro's 25 fF clock pin, with an edge far beyond the clock-pin slew limit. The tree stage
+therefore swaps each macro's gate for an LVT ICGx5 (about 55 ps at SS, 45 ps of slew at TT),
+places it next to the macro's clock pin and hangs it on the register tree. The branch is tapped
+at the lowest level that clocks the macro 20 ps or more before its writers, the gate's delay
+included. A level of the tree is some 40 ps, so the stage then adds buffers to the branch one at
+a time while the lead stays at least 20 ps. The leads come out within one buffer of 20 ps,
+where release 1.1 had 24 to 45 ps, so hold repair at the macro inputs may add a few cells, and
+sign-off judges hold at FF.
 
 RTL freeze
 ==========

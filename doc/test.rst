@@ -23,8 +23,8 @@ checks a fact, the test is named by its ``+test=`` value.
    * - ``scan_en``
      - in
      - 1
-     - high in scan shift. It selects the scan input of every scan cell and opens all 41 clock
-       gates.
+     - high in scan shift. It selects the scan input of every scan cell and opens every clock
+       gate, those in front of the macros included.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 16, 16
