@@ -10,11 +10,16 @@ if {[keep_port_buffers] > 0} {
 }
 routing_layers
 
-# Whether any mode and corner misses setup or hold, or a limit is broken
+# Whether any mode and corner comes within ECO_SETUP_TARGET or ECO_HOLD_TARGET (ps) of a miss, or
+# a limit is broken. Fill and the final extraction took up to 1.5 ps of hold after this stage, and
+# sign-off wants 20 ps of setup at SS and 5 ps of hold at FF, so the targets sit above those.
+setting ECO_SETUP_TARGET 25
+setting ECO_HOLD_TARGET  8
 proc violations_left {} {
     foreach scene [get_scenes] {
         set scene [get_name $scene]
-        if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < 0} {
+        if {[worst_slack -max -scene $scene] < $::env(ECO_SETUP_TARGET) ||
+            [worst_slack -min -scene $scene] < $::env(ECO_HOLD_TARGET)} {
             return 1
         }
     }
@@ -49,7 +54,7 @@ while {[violations_left] && $rounds < $::env(ECO_ROUNDS)} {
     set before [net_signatures]
     global_route -start_incremental
     repair_limits
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_TARGET)
     repair_hold
     detailed_placement
     global_connect
