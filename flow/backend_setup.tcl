@@ -13,9 +13,12 @@ setting HOLD_MARGIN  10
 # and the rows by the write port have little room left.
 setting HOLD_CELLS {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
-proc repair_hold {} {
+proc repair_hold {{margin ""}} {
+    if {$margin eq ""} {
+        set margin $::env(HOLD_MARGIN)
+    }
     unset_dont_use $::env(HOLD_CELLS)
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    repair_timing -hold -hold_margin $margin
     set_dont_use $::env(HOLD_CELLS)
 }
 

@@ -11,10 +11,12 @@ if {[keep_port_buffers] > 0} {
 routing_layers
 
 # Whether any mode and corner comes within ECO_SETUP_TARGET or ECO_HOLD_TARGET (ps) of a miss, or
-# a limit is broken. Fill and the final extraction took up to 1.5 ps of hold after this stage, and
-# sign-off wants 20 ps of setup at SS and 5 ps of hold at FF, so the targets sit above those.
+# a limit is broken. Sign-off wants 20 ps of setup at SS and 5 ps of hold at FF. An input's hold
+# counts from its reference register, the one nearest the mean clock arrival, and a small change
+# of the tree's loads can pick another whose arrival at FF differs by 7 ps (218.1 against
+# 224.7 ps on the 1.2 trial layout), so the hold target covers that as well.
 setting ECO_SETUP_TARGET 25
-setting ECO_HOLD_TARGET  8
+setting ECO_HOLD_TARGET  15
 proc violations_left {} {
     foreach scene [get_scenes] {
         set scene [get_name $scene]
@@ -55,7 +57,7 @@ while {[violations_left] && $rounds < $::env(ECO_ROUNDS)} {
     global_route -start_incremental
     repair_limits
     repair_timing -setup -setup_margin $::env(ECO_SETUP_TARGET)
-    repair_hold
+    repair_hold [expr {$::env(ECO_HOLD_TARGET) + 1}]
     detailed_placement
     global_connect
 
