@@ -82,3 +82,7 @@ tap_example_command = mkdir -p $(dir $(2)); status=0; \
 # sign-off run's odb, which is of another database schema than laypnr reads.
 leakage_command = LEAKAGE_DEF=$(1) LEAKAGE_ACTIVITY=$(2) LEAKAGE_LIMIT_MW=$(3) LEAKAGE_REPORT=$(4)/leakage_ss.rpt \
     $(LAYPNR) -threads $(TOOL_THREADS) -no_splash -exit scripts/leakage_ss.tcl
+
+# Pin table of a layout for flow/pins.tcl: $(call pin_table_command,DEF,OUT,SOURCE WORDS)
+pin_table_command = PIN_TABLE_DEF=$(1) PIN_TABLE_OUT=$(2) PIN_TABLE_SOURCE='$(3)' \
+    $(LAYPNR) -threads $(TOOL_THREADS) -no_splash -exit scripts/pin_table.tcl

@@ -46,7 +46,7 @@ define pnr_hook
 	fi
 endef
 
-$(eval $(call stamp_rule,floorplan,$(PNR_NETLIST) $(PNR_COMMON) flow/floorplan.tcl flow/pins.tcl,$(PNR_THREADS)))
+$(eval $(call stamp_rule,floorplan,$(PNR_NETLIST) $(PNR_COMMON) flow/floorplan.tcl flow/pins.tcl flow/pins_release_1_1.txt,$(PNR_THREADS)))
 $(PNR_RESULTS)/1_floorplan.def: $(call pnr_stamp,floorplan)
 	$(call pnr_run,floorplan)
 
@@ -60,7 +60,7 @@ $(PNR_RESULTS)/3_pdn.def: $(call pnr_stamp,pdn)
 
 $(PNR_RESULTS)/power_sources.toml: $(PNR_RESULTS)/3_pdn.def
 
-$(eval $(call stamp_rule,global_place,$(PNR_RESULTS)/3_pdn.def $(PNR_COMMON) flow/global_place.tcl flow/pins.tcl,$(PNR_THREADS)))
+$(eval $(call stamp_rule,global_place,$(PNR_RESULTS)/3_pdn.def $(PNR_COMMON) flow/global_place.tcl,$(PNR_THREADS)))
 $(PNR_RESULTS)/4_1_global.def: $(call pnr_stamp,global_place)
 	$(call pnr_run,global_place)
 
