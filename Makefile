@@ -204,6 +204,25 @@ $(RELEASE_1_1_DIR)/matched: $(RELEASE_1_1_DIR)/src/Makefile signoff/release-1.1.
 release-1.1-check:
 	@cd $(RELEASE_1_1_RESULTS) && sha256sum --strict -c $(abspath signoff/release-1.1.sha256)
 
+# The pin table that places every pin where release 1.1 has it, regenerated from the rebuilt
+# 1.1 layout; make pin-table-check fails when the committed table differs from it
+PIN_TABLE := flow/pins_release_1_1.txt
+PIN_TABLE_SOURCE := the layout of release 1.1 (commit a23a592), as make release-1.1 rebuilds it
+
+.PHONY: pin-table pin-table-check
+
+pin-table: $(RELEASE_1_1_DIR)/matched
+	@$(call pin_table_command,$(RELEASE_1_1_RESULTS)/6_final.def,$(PIN_TABLE),$(PIN_TABLE_SOURCE)) \
+	    > $(RELEASE_1_1_DIR)/pin_table.log 2>&1 || { tail -n 5 $(RELEASE_1_1_DIR)/pin_table.log; exit 1; }
+	@grep "^pin_table:" $(RELEASE_1_1_DIR)/pin_table.log
+
+pin-table-check:
+	@test -f $(RELEASE_1_1_RESULTS)/6_final.def || { echo "pin table: FAIL no 1.1 layout, make release-1.1 builds it"; exit 1; }
+	@$(call pin_table_command,$(RELEASE_1_1_RESULTS)/6_final.def,$(RELEASE_1_1_DIR)/pins.txt,$(PIN_TABLE_SOURCE)) \
+	    > $(RELEASE_1_1_DIR)/pin_table.log 2>&1 || { tail -n 5 $(RELEASE_1_1_DIR)/pin_table.log; exit 1; }
+	@cmp -s $(RELEASE_1_1_DIR)/pins.txt $(PIN_TABLE) || { echo "pin table: FAIL $(PIN_TABLE) differs from the 1.1 layout"; exit 1; }
+	@echo "pin table: PASS $(PIN_TABLE) is the 1.1 layout's"
+
 # The TAP examples of the test description
 tap-example: $(RTL_FILES)
 	@$(call tap_example_command,$(RTL_FILES),$(BUILD)/tap-example/tap_example.log)
@@ -258,6 +277,7 @@ signoff_with_checks = status=0; mkdir -p $(BUILD); \
     grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF" $(2) || tail -n 20 $(2); exit $$status
 
 signoff: release-1.1 $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST) views
+	@$(MAKE) pin-table-check
 	@$(call signoff_with_checks,$(CONFIG),$(BUILD)/signoff.log,)
 	$(MAKE) leakage-ss
 	$(MAKE) leakage-ss-fault

@@ -51,9 +51,10 @@ set final_area [expr {($scan_area + $port_area) * (1.0 + $::env(GROWTH_ALLOWANCE
 
 # Core size
 #
-# Every row gets a tap each 2 x TAP_DISTANCE, staggered row to row, and a tap cell at each end
-# of each piece that the macros leave. One tap per TAP_DISTANCE and row covers both, so their
-# share follows the core's width. Two rounds settle it.
+# The outline was set at RTL freeze from the area below, CORE_UTILIZATION and CORE_ASPECT_RATIO,
+# and every release since keeps it, so a new layout is a drop-in for the last. The taps' share is
+# estimated for the report: one tap per TAP_DISTANCE and row, with one at each end of each piece
+# that the macros leave.
 foreach lib [$db getLibs] {
     set site [$lib findSite $::env(PLACE_SITE)]
     if {$site ne "NULL"} {
@@ -64,18 +65,14 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set tap_master [$db findMaster $::env(TAP_CELL_NAME)]
 set tap_area [area_um2 $tap_master]
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(CORE_ASPECT_RATIO)
-set tap_estimate 0.0
-for {set round 0} {$round < 2} {incr round} {
-    set core_area [expr {($final_area + $macro_area + $tap_estimate) / $utilization}]
-    set core_width [expr {sqrt($core_area / $aspect)}]
-    set rows [expr {int(round($core_width * $aspect / $row_height))}]
-    set tap_estimate [expr {$rows * ($core_width / $::env(TAP_DISTANCE) + 2) * $tap_area}]
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+set rows [expr {int(round($core_height / $row_height))}]
+set sites [expr {int(round($core_width / $site_width))}]
+if {abs($rows * $row_height - $core_height) > 1e-6 || abs($sites * $site_width - $core_width) > 1e-6} {
+    error "floorplan: the core of $core_width x $core_height um is not a whole number of rows and sites"
 }
-set core_height [expr {$rows * $row_height}]
-set sites [expr {int(round($core_height / $aspect / $site_width))}]
-set core_width [expr {$sites * $site_width}]
+set tap_estimate [expr {$rows * ($core_width / $::env(TAP_DISTANCE) + 2) * $tap_area}]
 
 set margin $::env(CORE_MARGIN)
 set core_lx $margin

@@ -1,33 +1,47 @@
-# Pins of kvc_slice, each interface on its own edge
+# Pins of kvc_slice, exactly where release 1.1 has them
+#
+# Release 1.2 is a drop-in for 1.1, so every signal pin takes its layer and box from a table
+# traced from the 1.1 layout (scripts/pin_table.tcl). That layout put the write port, clocks,
+# resets, TAP and scan on the south edge (test pins in its first TEST_PIN_SPAN), the read port on
+# the north edge, and the bus on M6 within the pass-through channel on the west and east edges.
+setting PIN_TABLE [file join $flow_dir pins_release_1_1.txt]
 
-set die [[ord::get_db_block] getDieArea]
-set die_width [expr {double([$die xMax]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-lassign [pass_channel] channel_ly channel_uy
-
-set test_pins [get_ports {tck trst_n tms tdi tdo tdo_en test_mode scan_en scan_in[*] scan_out[*]}]
-set south_pins [get_ports {clk rst_n wr_*}]
-set north_pins [get_ports {rd_*}]
-set west_pins [get_ports {pt_in_*}]
-set east_pins [get_ports {pt_out_*}]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set table [open $::env(PIN_TABLE)]
+set table_dbu ""
+set placed 0
+while {[gets $table line] >= 0} {
+    if {[regexp {\(([0-9]+) a micron\)} $line -> table_dbu] || [string match "#*" $line] || $line eq ""} {
+        continue
+    }
+    if {$table_dbu eq ""} {
+        error "pins: $::env(PIN_TABLE) gives no database unit"
+    }
+    lassign $line name layer_name x_min y_min x_max y_max
+    set bterm [$block findBTerm $name]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {$bterm eq "NULL" || $layer eq "NULL" || $y_max eq ""} {
+        error "pins: can't place '$line'"
+    }
+    if {[llength [$bterm getBPins]]} {
+        error "pins: $name stands twice in $::env(PIN_TABLE)"
+    }
+    set scale [expr {double($dbu) / $table_dbu}]
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $layer [expr {int(round($x_min * $scale))}] [expr {int(round($y_min * $scale))}] \
+        [expr {int(round($x_max * $scale))}] [expr {int(round($y_max * $scale))}]
+    $pin setPlacementStatus PLACED
+    incr placed
+}
+close $table
 
 set signal_ports 0
-foreach bterm [[ord::get_db_block] getBTerms] {
+foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ni {POWER GROUND}} {
         incr signal_ports
     }
 }
-set sided [expr {[llength $test_pins] + [llength $south_pins] + [llength $north_pins] +
-                 [llength $west_pins] + [llength $east_pins]}]
-if {$sided != $signal_ports} {
-    error "pins: $sided of $signal_ports ports have a side"
+if {$placed != $signal_ports} {
+    error "pins: $::env(PIN_TABLE) places $placed of $signal_ports ports"
 }
-
-set_io_pin_constraint -pin_names $test_pins -region bottom:0-$::env(TEST_PIN_SPAN)
-set_io_pin_constraint -pin_names $south_pins -region bottom:$::env(TEST_PIN_SPAN)-$die_width
-set_io_pin_constraint -pin_names $north_pins -region top:*
-set_io_pin_constraint -pin_names $west_pins -region left:$channel_ly-$channel_uy
-set_io_pin_constraint -pin_names $east_pins -region right:$channel_ly-$channel_uy
-
-# The bus needs 257 M6 tracks within the channel, so pins may sit on neighbouring tracks
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
-    -min_distance 1 -min_distance_in_tracks

@@ -20,12 +20,15 @@ if {![info exists ::env(PLATFORM_DIR)]} {
 
 # Floorplan
 #
-# The core is sized so that the final layout fills CORE_UTILIZATION percent of it, counted as
-# sign-off counts it: cells, taps and macros over the core. The netlist's cell area is taken
-# with every flop swapped for its scan twin, a buffer on every signal port, and GROWTH_ALLOWANCE
-# for the clock tree, hold buffers (mostly at the SRAM inputs) and timing repair.
+# The core was sized at RTL freeze so that the final layout fills CORE_UTILIZATION percent of it,
+# counted as sign-off counts it: cells, taps and macros over the core. The netlist's cell area is
+# taken with every flop swapped for its scan twin, a buffer on every signal port, and
+# GROWTH_ALLOWANCE for the clock tree, hold buffers (mostly at the SRAM inputs) and timing repair.
+# That gave the outline that every release keeps, 4,456 sites by 557 rows.
 setting CORE_UTILIZATION     53
 setting CORE_ASPECT_RATIO    0.625
+setting CORE_WIDTH           240.624
+setting CORE_HEIGHT          150.39
 setting CORE_MARGIN          2.16
 setting GROWTH_ALLOWANCE     0.12
 setting MACRO_ROWS_HALO_X    2.0
@@ -34,8 +37,6 @@ setting MACRO_CHANNEL        12.0
 setting PASS_CHANNEL         22.0
 setting PASS_STAGE_WIDTH     9.0
 setting TEST_PIN_SPAN        40.0
-setting IO_PLACER_H          M6
-setting IO_PLACER_V          M5
 setting TAP_CELL_NAME        TAPCELL_ASAP7_75t_R
 setting TAP_DISTANCE         25
 setting PORT_BUFFER_CELL     BUFx2_ASAP7_75t_R

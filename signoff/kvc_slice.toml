@@ -175,3 +175,10 @@ build = "sed -i '1s/^/# changed\\n/' build/release-1.1/src/build/eco/pnr/results
 command = "make release-1.1-check"
 says = "FAILED"
 needs = ["build/release-1.1/src/build/eco/pnr/results/6_final.def", "build/release-1.1/src/build/eco/pnr/results/6_final.gds"]
+
+[[fault]]
+name = "pin_table_not_release_1_1"
+build = "sed -i 's/^clk M5 /clk M6 /' flow/pins_release_1_1.txt"
+command = "make pin-table-check"
+says = "pin table: FAIL"
+needs = ["build/release-1.1/src/build/eco/pnr/results/6_final.def"]
