@@ -256,6 +256,37 @@ leakage-ss-fault: $(LEAKAGE_DEF)
 	        echo "leakage check on an all-SLVT layout: not caught"; exit 1; fi; \
 	    echo "leakage check on an all-SLVT layout: caught"
 
+# The project's own checks on the final layout: what the sign-off command doesn't measure
+FINAL_NETLIST ?= $(PNR_RESULTS)/6_final.v
+FINAL_CHAINS ?= $(PNR_RESULTS)/chains.json
+PROJECT_CHECK_DIR ?= $(BUILD)
+
+project-checks: $(FINAL_DEF) $(FINAL_NETLIST)
+	@status=0; \
+	    tclsh scripts/vt_mix.tcl $(FINAL_DEF) $(SLVT_LIMIT_PCT) || status=1; \
+	    python3 scripts/check_chains.py --netlist $(FINAL_NETLIST) --chains $(FINAL_CHAINS) || status=1; \
+	    python3 scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST) --chains $(FINAL_CHAINS) \
+	        --work $(PROJECT_CHECK_DIR)/scan-shift || status=1; \
+	    $(MAKE) reset-x-rtl XCHECK_RTL='$(XCHECK_RTL)' XCHECK_DIR=$(PROJECT_CHECK_DIR)/xcheck || status=1; \
+	    $(MAKE) reset-x-netlist XCHECK_NETLIST=$(FINAL_NETLIST) XCHECK_DIR=$(PROJECT_CHECK_DIR)/xcheck/final || status=1; \
+	    if [ $$status -ne 0 ]; then echo "project checks: FAIL"; exit 1; fi; echo "project checks: PASS"
+
+# Hand-off set: the views under the block's own names, the chain description, and views.txt with
+# each file's sha256, the checkout's commit and the sign-off report's verdict
+HANDOFF_RESULTS ?= $(PNR_RESULTS)
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_VIEWS = $(HANDOFF_RESULTS)/6_final.gds $(foreach corner,slow typical fast,$(HANDOFF_RESULTS)/$(TOP)_$(corner).lib)
+SIGNOFF_REPORT ?= $(BUILD)/signoff/$(TOP)-1.2/report.json
+
+handoff: handoff-set
+
+handoff-set: $(HANDOFF_VIEWS) $(HANDOFF_RESULTS)/6_final.def $(HANDOFF_RESULTS)/6_final.v
+	@mkdir -p $(HANDOFF_DIR)
+	python3 scripts/chain_description.py --netlist $(HANDOFF_RESULTS)/6_final.v --def $(HANDOFF_RESULTS)/6_final.def \
+	    --chains $(FINAL_CHAINS) --out $(HANDOFF_DIR)/$(TOP)_chains.csv
+	python3 scripts/handoff_views.py --results $(HANDOFF_RESULTS) --chains $(HANDOFF_DIR)/$(TOP)_chains.csv \
+	    --out $(HANDOFF_DIR) --signoff-report $(SIGNOFF_REPORT)
+
 # Power of the signed-off layout by part, unit and clock gate, from the sign-off run's folder
 POWER_RUN ?= $(BUILD)/signoff/$(TOP)-1.2
 
