@@ -17,6 +17,24 @@ kvc_slice,setup_slack_ns,0.051178
 kvc_slice,synth_cells,49796
 kvc_slice,timed_endpoints,142139
 kvc_slice,wire_length_um,741947
+kvc_slice-1.2,bench_bist_cycles,11271
+kvc_slice-1.2,bench_passthrough_cycles,2
+kvc_slice-1.2,bench_read_after_write_cycles,4
+kvc_slice-1.2,bench_read_vectors_per_kcycle,250
+kvc_slice-1.2,bench_write_vectors_per_kcycle,250
+kvc_slice-1.2,cell_area_um2,11103.8
+kvc_slice-1.2,core_area_um2,36187.4
+kvc_slice-1.2,die_area_um2,37895.3
+kvc_slice-1.2,excepted_endpoints,488
+kvc_slice-1.2,exceptions,21
+kvc_slice-1.2,hold_slack_ns,0.016065
+kvc_slice-1.2,max_delays_ns,1
+kvc_slice-1.2,period_ns,1
+kvc_slice-1.2,power_mw,78.0205
+kvc_slice-1.2,setup_slack_ns,0.050173
+kvc_slice-1.2,synth_cells,51807
+kvc_slice-1.2,timed_endpoints,141932
+kvc_slice-1.2,wire_length_um,750211
 kvc_slice-eco,bench_bist_cycles,11271
 kvc_slice-eco,bench_passthrough_cycles,2
 kvc_slice-eco,bench_read_after_write_cycles,4
