@@ -250,14 +250,14 @@ estimate and the documents.
        branch buffers cost some 0.1 to 0.3 mW back, so 80 mW was not shown.
      - target at risk
      - The plan states the range and the target was judged on a trial layout first: 78.35 mW
-       by sign-off's power check, so nothing further was added.
+       by sign-off's power check, so nothing further was added. The recorded run gave 78.02 mW.
      - sign-off ``power`` and the ``power_mw`` goal
    * - The new branch trim pulls each SRAM's lead towards 20 ps (1.1: 24 to 45 ps), which
        tightens hold at the macro inputs, and if the tree ran out before the target the stage
        would remove a buffer and report a negative lead without an error.
      - weakness
      - The stage stops with an error in that case, and the plan says what the trim costs in
-       hold. The layout came out at 23 to 45 ps.
+       hold. The trial layouts came out at 23 to 45 ps, and hold at FF at sign-off at +16.1 ps.
      - the clock tree stage's SRAM lines; sign-off hold at FF
    * - The documents no longer matched: the capture register "every cycle", ``high_pending``
        unknown "only before the first clock" (it is unknown up to the fifth edge of a
@@ -270,7 +270,7 @@ estimate and the documents.
    * - The rest register becomes 512 gated port registers, whose gate could move them away from
        the mean clock arrival (1.1's extreme port register was at -30.4 ps of a 50 ps window).
      - risk, not shown
-     - None needed: on the trial layout the port registers lie from -28.7 to +7.7 ps of the
-       mean.
+     - None needed: on the recorded layout of 1.2 the clk port registers lie within 15.9 ps of
+       the mean at SS (1.1: 27.1 ps).
      - sign-off port skew
 

@@ -9,10 +9,11 @@ edge. This note covers what the chip team needs beyond the interface specificati
 Views
 =====
 
-``make handoff`` builds the views of release 1.1 from the ECO's layout (``build/eco/pnr/results``)
-and collects them in ``build/handoff/`` under the block's own names. ``make signoff-1.0`` writes
-the views of release 1.0 into ``build/handoff-1.0/`` in the same way. The views are copied, not linked, so a later layout run cannot change
-a set that has been handed over. The last step, ``make handoff-set``, also writes the scan chain
+``make handoff`` builds the views of release 1.2 from the flow's final layout
+(``build/pnr/results``) and collects them in ``build/handoff/`` under the block's own names. The
+views of releases 1.0 and 1.1 are built the same way from their release commits (see the README).
+The views are copied, not linked, so a later layout run cannot change a set that has been handed
+over. The last step, ``make handoff-set``, also writes the scan chain
 description and ``views.txt``, which lists every file with its size and SHA-256, the commit of the
 checkout and whether it had local changes, and the verdict of the sign-off report with whether
 that run read the same GDS and DEF. Each Liberty file is written in a session with one corner
@@ -87,12 +88,12 @@ derate of the logic for this reason.
 
 The two scripts behind ``make handoff-set`` can be run by hand on any results folder::
 
-    python3 scripts/chain_description.py --netlist build/eco/pnr/results/6_final.v \
-        --def build/eco/pnr/results/6_final.def --chains build/pnr/results/chains.json \
+    python3 scripts/chain_description.py --netlist build/pnr/results/6_final.v \
+        --def build/pnr/results/6_final.def --chains build/pnr/results/chains.json \
         --out build/handoff/kvc_slice_chains.csv
-    python3 scripts/handoff_views.py --results build/eco/pnr/results \
+    python3 scripts/handoff_views.py --results build/pnr/results \
         --chains build/handoff/kvc_slice_chains.csv --out build/handoff \
-        --signoff-report build/signoff/kvc_slice-eco/report.json
+        --signoff-report build/signoff/kvc_slice-1.2/report.json
 
 Both stop with ``FAIL`` and a non-zero exit on a missing file. The chain description also fails
 when a chain cannot be traced through the netlist, when the DEF has a line it cannot read, or
@@ -109,18 +110,13 @@ output, the on-chip derates and propagated clocks. It turns each port's worst pa
 the Liberty states, measured from the clock pin (setup and hold at the port, or clock to output),
 and reads the Liberty's tables at the same clock and data slews. The worse of the rising and
 falling transitions is shown on both sides. The sign-off run extracts its own parasitics and picks
-its own reference register for the port budgets, so its slacks are not the session's (the worst
-setup slack in the functional mode at SS is 44.7 ps there and 36.2 ps in the session). The figures
-in the table do not depend on the reference register.
+its own reference register for the port budgets, so its slacks are not the session's. The
+figures in the table do not depend on the reference register.
 
-The figures below come from the signed-off layout, built from a clean build folder by the
-scripts of commit ``12db949`` (the layout of ``runs/005-release-signoff.rst``). The table is
-rewritten with::
+The figures below come from the layout of release 1.2, as the flow of commit ``0a873f9`` built it
+for its recorded sign-off run (``runs/007-power-recovery.rst``). The table is rewritten with::
 
     python3 scripts/liberty_vs_signoff.py --results build/pnr/results --work build/liberty-check
-
-The same comparison on the ECO layout of release 1.1 (``--results build/eco/pnr/results``) gives
-every figure of the table to within 0.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -134,88 +130,88 @@ every figure of the table to within 0.1 ps.
    * - ``wr_data[0]``
      - setup
      - ``clk``
-     - -93.6
-     - -91.0
-     - +2.6
+     - -69.3
+     - -67.0
+     - +2.3
    * - ``wr_data[0]``
      - hold
      - ``clk``
-     - 219.7
-     - 216.2
-     - -3.5
+     - 188.0
+     - 185.1
+     - -2.9
    * - ``rd_data[0]``
      - clock to output, max
      - ``clk``
-     - 620.3
-     - 650.9
-     - +30.6
+     - 636.8
+     - 668.2
+     - +31.4
    * - ``rd_data[0]``
      - clock to output, min
      - ``clk``
-     - 572.7
-     - 544.1
-     - -28.6
+     - 589.7
+     - 560.5
+     - -29.1
    * - ``pt_in_data[0]``
      - setup
      - ``clk``
-     - -157.8
-     - -155.8
-     - +1.9
+     - -113.4
+     - -111.7
+     - +1.7
    * - ``pt_in_data[0]``
      - hold
      - ``clk``
-     - 259.4
-     - 256.6
-     - -2.8
+     - 216.8
+     - 214.4
+     - -2.4
    * - ``pt_out_data[0]``
      - clock to output, max
      - ``clk``
-     - 575.8
-     - 608.8
-     - +33.1
+     - 561.6
+     - 590.0
+     - +28.4
    * - ``pt_out_data[0]``
      - clock to output, min
      - ``clk``
-     - 543.9
-     - 520.1
-     - -23.8
+     - 525.9
+     - 500.1
+     - -25.8
    * - ``tms``
      - setup
      - ``tck``
+     - 213.0
      - 213.4
-     - 213.6
-     - +0.2
+     - +0.5
    * - ``tms``
      - hold
      - ``tck``
-     - -20.9
-     - -21.6
-     - -0.7
+     - -9.9
+     - -10.7
+     - -0.8
    * - ``tdo``
      - clock to output, max (falling edge)
      - ``tck``
-     - 251.8
-     - 266.6
-     - +14.7
+     - 272.4
+     - 288.4
+     - +16.0
    * - ``tdo``
      - clock to output, min (falling edge)
      - ``tck``
-     - 230.1
-     - 220.3
-     - -9.8
+     - 247.5
+     - 237.1
+     - -10.4
 
-Setup and hold agree within 4 ps. We have not traced the few picoseconds left, which are of the
+Setup and hold agree within 3 ps. We have not traced the few picoseconds left, which are of the
 size that reading the Liberty's tables linearly between their index points gives. The negative
 setup and large hold on the core inputs are expected, because an input reaches its register
-through a few gates while the clock takes about 370 ps to reach the registers at SS.
+through a few gates while the clock takes about 390 ps to reach the registers at SS.
 
 The clock-to-output figures differ by about 5%, because the Liberty's output arcs are nominal
 while its setup and hold already include the derates of ``constraints/kvc_clocks.sdc``. The
 session stretches the maximum by 1.05 and shrinks the minimum by 0.95. With the derates taken out
 of the session (tried on the layout before this one), every output agreed with the Liberty within
 2.5 ps and the inputs moved 10 to 28 ps away from it. The chip's timing must therefore derate
-the block's cell delays as it derates any other cell. Without that derate the block's outputs would appear up to 33 ps early for setup and
-29 ps late for hold at SS.
+the block's cell delays as it derates any other cell. Without that derate the block's outputs
+would appear up to 31 ps early for setup and 29 ps late for hold at SS.
 
 Clocks, resets and modes
 ========================
@@ -270,6 +266,16 @@ two nets in a checkerboard, each modelled as a 16 um pad on the M9 straps. The g
 M1 rails through M5 to M7 straps (doubled over the macros) to 1.5 um M8 and M9 straps at 5 um
 pitch. The specification allows 3% static drop per rail at 1.25 times the peak workload's
 power, shared out with the levels above, so the block is held to 2.4% at the workload's power.
+
+Release 1.2 is a drop-in for release 1.1: the same outline, ports, pins and pin layers, the same
+function at every port and the same test behaviour (scan chains, BIST and TAP), which its
+sign-off holds it to against the rebuilt 1.1 layout. Only the chain description changes, as it
+does with every layout. On the peak workload at TT a slice takes 78.0 mW (1.1: 98.1 mW), 2.50 W
+for the 32 slices (1.1: 3.14 W), and its worst static drop is 1.30% on VDD and 1.08% on VSS.
+These figures are estimates, because the SRAMs' power rests on their typical-only Liberty and the
+specification's analysis figures (3.0, 5.0 and 2.0 mW a macro, 34 mW in all), which count
+whether or not a macro is clocked. Leakage is 1.46 mW at TT and 1.79 mW at SS, 1.42 of it in the
+macros at their typical figure.
 
 Test
 ====

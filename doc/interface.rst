@@ -402,12 +402,12 @@ in. A scan whose last bit is 0 only reads the status, whatever its length, and C
 straight to Exit1-DR and Update-DR reads it too. The result and the failure fields can therefore
 be read any number of times. A 24-bit scan of ``0x800000`` starts BIST when it is idle.
 
-This is the behaviour of release 1.1. Release 1.0 took the start from bit 0, which captures the
+This is the behaviour of releases 1.1 and 1.2. Release 1.0 took the start from bit 0, which captures the
 low bit of the result, and Update-DR acted on whatever bit had reached bit 0. Every scan had to
 shift exactly 24 bits there, because a shorter scan, or Capture-DR straight to Exit1-DR, wrote a
 captured bit back, and after a fail (result 3) that bit started a new run, which cleared the
-failure fields. Both releases read the same IDCODE. A start word of ``0x800001`` starts BIST on
-either release, and a 24-bit read of zeros is safe on both.
+failure fields. Every release reads the same IDCODE. A start word of ``0x800001`` starts BIST on
+every release, and a 24-bit read of zeros is safe on all of them.
 
 Memory BIST
 ===========

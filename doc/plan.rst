@@ -218,7 +218,7 @@ a cycle after done rises, so the TAP never sees both low between a run and its r
 Clock tree
 ----------
 
-``clk`` reaches about 16,700 register clock pins and the 11 SRAMs through one tree of LVT
+``clk`` reaches about 16,800 register clock pins and the 11 SRAMs through one tree of LVT
 buffers (BUFx4 to BUFx12f, with a BUFx16f at the root), in clusters of at most 24 sinks within
 40 um. The tree is planned with M5's resistance, since its upper levels are routed on M5 to M7.
 The SRAMs' clock gates are taken off the tree that the builder would give the macros alone and
@@ -228,8 +228,8 @@ of hold on every input. Buffers added to each branch then bring the lead to with
 of 20 ps. The registers that capture inputs are built 12 ps ahead of the rest, which saves most of
 the hold cells that the 1,300 input paths would take, and hold repair adds the rest behind the
 port buffers. The specification keeps every port register within 50 ps of the mean arrival. In
-the recorded sign-off run the mean arrival at SS is 382 ps, and the port registers lie within
-27.1 ps of it. ``tck`` has a small tree of its own for the 58 TAP and bridge flops.
+the recorded sign-off run of release 1.2 the mean arrival at SS is 362 ps, and the port registers
+lie within 15.9 ps of it (release 1.1: 382 and 27.1 ps). ``tck`` has a small tree of its own for the 58 TAP and bridge flops.
 
 Test
 ====
@@ -514,6 +514,14 @@ Leakage is 1.46 mW at TT, of which the macros take 1.42, so a move to a higher t
 is worth at most 0.04 mW at TT. It matters at SS, where release 1.1's cells leak 0.379 mW
 against 0.044 at TT (1.797 mW in all at SS, ``make leakage-ss`` on the layout and activity of its
 record run), and 1.2 is held to that figure.
+
+The first trial layout came to 78.35 mW by sign-off's power check, so nothing was added to the
+list. The recorded run of release 1.2 gave 78.02 mW (``runs/007-power-recovery.rst``): 49.29 mW in
+the macros (65.22 in 1.1) and 28.73 mW in the logic (32.86), of which the clock tree took 5.09,
+the registers 10.82 and the combinational cells 12.68. The read pipe lost 1.0 mW of its own,
+because its row buffer now sees the capture registers change only after a read. Leakage came to
+1.460 mW at TT and 1.787 mW at SS (1.1: 1.462 and 1.797). For 32 slices that is 2.50 W against
+3.14 W.
 
 Each gate is the kit's ICG behind ``kvc_clock_gate``, with its test enable on ``scan_en`` as for
 every other gate in the design, so every gated register and macro is clocked on every shift

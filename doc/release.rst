@@ -2,6 +2,87 @@
 kvc_slice releases
 ==================
 
+Release 1.2
+===========
+
+Release 1.2 is a new layout of release 1.1's function that takes 78.0 mW on the peak workload at
+TT, against 98.1 mW, with the same outline, ports and pins. It drops in for 1.1 (see the
+integration notes), and every port and the test behaviour are as in 1.1.
+
+Changes
+-------
+
+- Each SRAM wrapper clocks its macro through a clock gate enabled by the macro's own ``ce_in``
+  after the BIST select, so a macro is clocked only in cycles in which it works. The Liberty
+  power of the eleven macros fell from 31.2 to 15.3 mW.
+- The capture register of each wrapper loads only in the cycle after a read, the BIST
+  expected-word registers only around a compare, and the store's high-half hold register and the
+  write ingress's rest register only on their loads, each through its own gate.
+- The clock tree stage swaps each macro's gate for an LVT ICGx5, places it at the macro's clock
+  pin, and trims the branch to within one buffer of 20 ps ahead of the macro's writers.
+- The floorplan takes the outline of RTL freeze and every pin from a table traced from the 1.1
+  layout, and the ECO stage repairs to 25 ps of setup and 15 ps of hold.
+- The bench of 1.1 is now the specification's locked copy in ``tb/``, ``rtl/kvc_tap.sv`` carries
+  the 1.1 start bit, and ``eco/`` and the 1.0 and 1.1 configurations have left the sources.
+
+The power plan and its review are in the plan and the design review, and the run in
+``runs/007-power-recovery.rst``.
+
+Figures against 1.1
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1 (``0d09e6b``)
+     - 1.2 (``0a873f9``)
+   * - power at TT on the workload
+     - 98.08 mW
+     - 78.02 mW
+   * - macros (Liberty and the specification's figure)
+     - 65.22 mW
+     - 49.29 mW
+   * - clock tree, registers, combinational cells
+     - 6.21, 12.84, 13.81 mW
+     - 5.23, 10.82, 12.68 mW
+   * - leakage at TT, at SS
+     - 1.462, 1.797 mW
+     - 1.460, 1.787 mW
+   * - setup at SS, hold at FF
+     - +51.2, +10.9 ps
+     - +50.2, +16.1 ps
+   * - clock-pin slew at TT, clk port registers from the mean at SS
+     - 42.7, 27.1 ps
+     - 29.3, 15.9 ps
+   * - static drop VDD, VSS
+     - 1.46%, 1.31%
+     - 1.30%, 1.08%
+   * - cells at synthesis, placed cells, utilization
+     - 49,939, 64,313, 52.9%
+     - 51,704, 68,381, 53.4%
+   * - SLVT share, chains
+     - 3.3%, 1,046 to 1,047 cells
+     - 2.8%, 1,047 to 1,048 cells
+   * - mutants caught (all, control)
+     - 29 of 30, 19 of 20
+     - 29 of 30, 18 of 20
+
+The cell count at synthesis rose by 3.5%, most of it inverters that the mapper placed
+differently around the new gates, and the placed count by 6.3%, with some 2,000 more hold cells
+from the ECO stage's higher hold target. Setup at SS is 1 ps below 1.1's and 30 ps above the
+release's target of 20 ps.
+
+Known limits
+------------
+
+- The SRAM power rests on the kit's typical-only Liberty and on the specification's analysis
+  figures, which no change here moves, so the power and the drop are estimates.
+- Mutants 12, 91 and 93 of the sign-off's draw survive (the test description gives the reasons).
+  The bench is locked for this release, so none can get a new test.
+- The other limits of 1.1 below hold, except that the DRC windows of the 1.2 run are a new draw
+  over a new layout.
+
 Release 1.1
 ===========
 
@@ -13,10 +94,10 @@ description give the new rule, and a start word (``0x800001``) that starts eithe
 
 The change is one input of one gate, moved from the true ``data_shift[0]`` to the true
 ``data_shift[23]``. No cell was added, removed, resized or moved, and the two nets whose pins
-changed were rerouted. ``doc/eco.rst`` is the plan, ``doc/design_review.rst`` has its review, and
-``runs/006-eco-signoff.rst`` the run.
+changed were rerouted. The ECO plan stands in ``doc/eco.rst`` of the release commit
+``a23a592``, ``doc/design_review.rst`` has its review, and ``runs/006-eco-signoff.rst`` the run.
 
-``make signoff`` builds release 1.1. It rebuilds the 1.0 layout and checks it against the
+At commit ``a23a592``, ``make signoff`` builds release 1.1. It rebuilds the 1.0 layout and checks it against the
 SHA-256 of the 1.0 release run, applies the RTL and bench patches of ``eco/`` to a copy of the
 sources, synthesizes the patched RTL, runs the ECO stage on the 1.0 layout, and judges the
 result with ``signoff/kvc_slice_eco.toml`` while the project's own checks run on the ECO's
@@ -30,8 +111,8 @@ with nothing open and the record's figures matched.
 Views
 -----
 
-``make handoff`` (and ``make signoff``, which also names the run's verdict) writes the views of the
-ECO layout into ``build/handoff/``, with the same names, kinds and corners as 1.0. Only the GDS,
+At that commit ``make handoff`` (and ``make signoff``, which also names the run's verdict) writes
+the views of the ECO layout into ``build/handoff/``, with the same names, kinds and corners as 1.0. Only the GDS,
 DEF, netlist, SPEF and the Liberty files change, and only where the two nets and the moved pin are.
 The chain description is the same as 1.0's, line for line, apart from its header, which names the
 netlist and layout it was traced from.
@@ -70,7 +151,7 @@ PASS, with nothing open and the figures within the record's bounds.
 Views
 -----
 
-``make signoff-1.0`` builds the 1.0 views into ``build/handoff-1.0/`` and lists them in
+At commit ``c2e6b4d``, ``make signoff`` builds the 1.0 views into ``build/handoff/`` and lists them in
 ``views.txt`` with the verdict of the run of ``signoff/kvc_slice.toml``. The list gives each
 file's size and SHA-256.
 

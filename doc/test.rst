@@ -237,10 +237,10 @@ Bits 18:2 read 0 unless the result is 3. The protocol flags report the write por
 are cleared only by a core reset. The testbench checks bits 23:22 and the zero failure fields on
 every USER_BIST read of every test.
 
-This is release 1.1. Release 1.0 started BIST from bit 0 instead, so every scan there had to shift
+This holds from release 1.1 on. Release 1.0 started BIST from bit 0 instead, so every scan there had to shift
 exactly 24 bits: a shorter scan, or Capture-DR straight to Exit1-DR, wrote back a captured bit,
-and after a fail that bit was 1 and started a new run. Both releases read the same IDCODE. A
-program that must run on either release starts BIST with ``0x800001`` and reads with 24 zeros.
+and after a fail that bit was 1 and started a new run. Every release reads the same IDCODE. A
+program that must run on any release starts BIST with ``0x800001`` and reads with 24 zeros.
 A read must shift zeros, because a last bit of 1 starts a run, and the pull-up that the standard
 puts on ``tdi`` makes an undriven pin read 1. Note that SVF repeats the last TDI of a scan of the
 same length, so a read that follows a start must give its zeros explicitly
@@ -250,7 +250,7 @@ same length, so a read that follows a start must give its zeros explicitly
 zero scans of 0 (Capture-DR, Exit1-DR, Update-DR), 1, 23, 24, 25 and 40 bits and through Pause-DR,
 after the fail, after a pass and during a run. After each read it checks that no run started and
 that the fields hold. It also checks that a scan with bit 0 alone, and Update-DR under IDCODE and
-BYPASS, start nothing, and ends with a start from bit 23 alone. On the 1.0 netlist it fails at
+BYPASS, start nothing, and ends with a start from bit 23 alone. On the 1.0 netlist it failed at
 the first read after the fail.
 
 Macros and addresses
@@ -512,10 +512,10 @@ Scan
 
 Every flop is a scan cell. The ordinary flops become SDFHx1 after the floorplan, and the 48 flops
 of the TAP and its bridge, which have an asynchronous reset, keep their DFFASRHQNx1 cell behind an
-AO22 scan mux on D. The 16,749 cells are stitched after global placement into 16 chains, in order
+AO22 scan mux on D. The 16,760 cells are stitched after global placement into 16 chains, in order
 along a space-filling curve over the die, falling-edge cells first and then one clock and gate
-branch after another. On the current layout chains 0, 6 and 14 have 1,046 cells and the other 13
-have 1,047, so the longest is 0.10% over the shortest against a limit of 2%. These lengths come
+branch after another. On the current layout chains 4, 5, 7, 8, 9, 11, 13 and 14 have 1,047 cells
+and the other eight have 1,048, so the longest is 0.10% over the shortest against a limit of 2%. These lengths come
 from the layout and change whenever it is rebuilt, so patterns must be generated from the chain
 description of the layout that is taped out. The RTL ties ``scan_out`` low, so scan is verified
 only on the stitched netlist.
@@ -566,9 +566,9 @@ synchronizer first stages, and its inversions counted at QN (``load_inverted`` a
 ``scripts/check_chains.py`` checks a netlist against ``chains.json``, and
 ``scripts/scan_shift_sim.py`` flushes every chain and shifts one pattern through it in
 simulation. On the current final netlist they report
-``16749 scan cells, chains of 1046 to 1047 (0.10% spread)`` and
-``PASS scan shift: 16 chains, 3149 cycles``, and the description script reports
-``16 chains, 16749 scan cells, 42 lockups``. The first two run in ``make project-checks``.
+``16760 scan cells, chains of 1047 to 1048 (0.10% spread)`` and
+``PASS scan shift: 16 chains, 3152 cycles``, and the description script reports
+``16 chains, 16760 scan cells, 66 lockups``. The first two run in ``make project-checks``.
 
 Shift
 -----
@@ -592,31 +592,31 @@ of the reset synchronizer's first stage. The shift simulation uses this cycle.
    * - 9.5 ns
      - ``scan_out`` is strobed
 
-Chain 0 begins with the TAP. Its positions 1 and 2 (``u_tap.tdo`` and ``u_tap.tdo_en``) shift on
+Chain 8 begins with the TAP. Its positions 1 and 2 (``u_tap.tdo`` and ``u_tap.tdo_en``) shift on
 the falling edge of ``tck``, positions 3 to 60 (the rest of the TAP, the bridge and its
-synchronizers) on the rising edge of ``tck``, and positions 61 to 1,046 on the rising edge of
+synchronizers) on the rising edge of ``tck``, and positions 61 to 1,047 on the rising edge of
 ``clk``. Every other chain shifts on the rising edge of ``clk`` alone. Because the two clocks
 share one waveform in shift, each chain moves one cell per cycle whatever the edge. A bit applied
 at ``scan_in`` in the low phase is taken at the next rising edge by a chain that starts with a
-rising-edge cell, and at the next falling edge by chain 0.
+rising-edge cell, and at the next falling edge by chain 8.
 
 A lockup latch sits between two neighbouring cells of the same edge that hang on different
 clocks or different clock-gate branches. It is a DLL latch (a DLLx1, which timing repair may
 upsize) on the clock and gate branch of the cell before it, transparent while that clock is low.
 The next cell therefore still sees the old value at its rising edge when its own branch is late,
-with half a period of hold margin, and the latch adds no shift cycle. The current layout has 42
-of them, one in chain 0 between ``tck`` and ``clk`` and 41 between clock-gate branches.
+with half a period of hold margin, and the latch adds no shift cycle. The current layout has 66
+of them, one in chain 8 between ``tck`` and ``clk`` and 65 between clock-gate branches.
 
 ASAP7's SDFHx1 and DFFASRHQNx1 have only a QN output, and each cell's QN drives the next cell's
 scan input, so every cell inverts. The bit a cell holds, which is its register's RTL value since
 synthesis keeps every register's polarity, is the complement of its QN. On the current layout a
 cell at an odd position holds the bit as applied at ``scan_in`` and one at an even position its
 complement, and ``scan_out`` shows the complement of the held bit when the cell's distance from
-the end of the chain is even. Through a whole chain a bit comes out unchanged after 1,046 cycles
-in chains 0, 6 and 14, and inverted after 1,047 cycles in the others. Patterns should take the
+the end of the chain is even. Through a whole chain a bit comes out unchanged after 1,048 cycles
+in the chains of 1,048 cells, and inverted after 1,047 cycles in the others. Patterns should take the
 inversions from the description rather than from the position, because buffering added to a
-chain in a later layout could change them. A load takes 1,047 shift cycles for all chains
-together, with one pad bit at the front of each chain of 1,046.
+chain in a later layout could change them. A load takes 1,048 shift cycles for all chains
+together, with one pad bit at the front of each chain of 1,047.
 
 Capture
 -------
@@ -630,7 +630,7 @@ follows its functional enable, which comes from scan cells.
 ``trst_n`` can stay low, since ``test_mode`` holds it off. ``rst_n`` is an ordinary input of the
 reset synchronizer's first stage (``u_reset_sync.u_sync.first_stage``) and must stay steady
 through the capture. ``chains.json`` marks eight synchronizer first stages, six on ``tck`` in
-chain 0, the reset synchronizer's in chain 3 and the BIST request's in chain 7. Each is followed
+chain 8, the reset synchronizer's in chain 1 and the BIST request's in chain 7. Each is followed
 in its chain by its own second stage, and no chain ends on one. Every timing mode holds
 ``scan_en`` constant, so its delay through the buffer tree is not timed. We change ``scan_en``
 only while the clocks are low and leave a full 10 ns shift period before the next clock edge.
@@ -649,10 +649,11 @@ state.
 Mutants the testbench can't catch
 =================================
 
-The sign-off mutant check runs the whole testbench on mutants drawn from the RTL. Two survivors
-of its default draw change nothing that the interface specification defines, so a test that
-caught them would test the RTL rather than the specification. Both stay open, and the check's
-bars leave room for them.
+The sign-off mutant check runs the whole testbench on mutants drawn from the RTL. Three
+survivors of its default draw on the RTL of release 1.2 change nothing that the interface
+specification defines, so a test that caught them would test the RTL rather than the
+specification. All three stay open, and the check's bars leave room for them. The bench is the
+specification's locked copy for this release, so none of them can be answered by a new test.
 
 .. list-table::
    :header-rows: 1
@@ -667,19 +668,30 @@ bars leave room for them.
        leaves ``rd_valid`` low. Only ``rd_data`` and ``rd_beat`` change, and only while
        ``rd_valid`` is low, where the interface leaves them free. The real RTL changes them there
        too, around a core reset. Every delivered beat is unchanged.
-   * - 92
+   * - 91
+     - ``kvc_sram_256x64.sv`` line 113: the collar's ``check_1`` is set, not cleared, by the
+       core reset (in ``u_dense_3``)
+     - The collar then makes one compare two cycles after a core reset, and may raise
+       ``bist_fail`` once, while no BIST run is going. The controller clears its first-failure
+       record when a run is launched, and the TAP shows the failure fields only with result 3,
+       so no run's result changes. The same ``check_1`` opens the collar's expected-word gate,
+       which then loads once more, to no effect.
+   * - 93
      - ``kvc_mbist.sv`` line 254: ``result_background`` loads in every cycle but LOAD, instead of
-       in LOAD alone
+       in LOAD alone (mutant 92 of the 1.1 draw)
      - The register then follows the first failure's background one cycle late. It differs from
        the real one only during a run and in the REPORT cycle, while done is still low. The TAP
        shows the failure fields only while its synchronized done flag is high, so every capture
        reads the same value.
 
-We checked both in simulation, with each mutant applied by hand and probes on the internal
-signals. Over all twelve runs the mutated ``result_background`` differs from the real one in
-21,998 cycles, none of them while the TAP's synchronized done flag is high. The mutated read port
-changes ``rd_data`` or ``rd_beat`` in 15,230 cycles with ``rd_valid`` low, against 70 for the real
-RTL, and every run passes.
+We checked mutants 12 and 93 in simulation on release 1.0's RTL, with each applied by hand and
+probes on the internal signals. Over all twelve runs the mutated ``result_background`` differs
+from the real one in 21,998 cycles, none of them while the TAP's synchronized done flag is high.
+The mutated read port changes ``rd_data`` or ``rd_beat`` in 15,230 cycles with ``rd_valid`` low,
+against 70 for the real RTL, and every run passes. Mutant 91 is argued from the RTL above and was
+not simulated by hand. No mutant of the draw falls in the new gate enables themselves. A gate
+enable forced to 1 would change only power, so the bench can never catch one, and such a mutant
+would stand here with that reason.
 
 Faults planted in the project's own checks
 ==========================================

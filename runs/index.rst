@@ -111,3 +111,34 @@ runs compare their main figures with it.
      - 0
      - 64,313 cells, 52.9% used
      - ``006-eco-signoff.rst``
+   * - release 1.2, trial 1 (gates, ICGx4)
+     - working tree before ``b073424``
+     - GDS, sign-off power check alone
+     - +39.7
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 66,279 cells; 78.35 mW
+     - ``007-power-recovery.rst``
+   * - release 1.2, trial 2 (ICGx5, ECO targets)
+     - ``b97b068``
+     - GDS, frozen failed (2,592 pins moved, core 0.43 um wider)
+     - +32.0
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 68,533 cells
+     - ``007-power-recovery.rst``
+   * - release 1.2, pins and outline of 1.1, recorded
+     - ``0a873f9``
+     - GDS, whole sign-off run, 30 checks passed, faults failed on two stale patches
+     - +50.2
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - 68,381 cells, 53.4% used; 78.02 mW
+     - ``007-power-recovery.rst``
+
