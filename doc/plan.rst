@@ -572,7 +572,8 @@ and the routed block fills 52.8% of its 240.62 by 150.39 um core. The outline no
 sign-off configuration as goals on the core's width and height, with utilization held between 52
 and 54%, so a run on a layout of another size fails.
 
-Two changes came after the freeze. Release 1.1 moved the USER_BIST start to bit 23, because a
-short status read after a fail started a new run, and release 1.2 added the clock gates of the power section, each answering a
-line of 1.1's power breakdown. The 1.2 netlist has 51,807 cells at synthesis (51,704 of logic),
-and its layout fills 53.4% of the same core, whose size the floorplan now takes as fixed.
+Two changes came after the freeze. Release 1.1 moved the USER_BIST start to bit 23, because a short
+status read after a fail started a new run, and release 1.2 added the clock gates of the power
+section, each answering a line of 1.1's power breakdown. The 1.2 netlist has 51,807 cells at
+synthesis (51,704 of logic), and its layout fills 53.4% of the same core, whose size the floorplan
+now takes as fixed.
