@@ -25,8 +25,13 @@ Changes
 - The bench of 1.1 is now the specification's locked copy in ``tb/``, ``rtl/kvc_tap.sv`` carries
   the 1.1 start bit, and ``eco/`` and the 1.0 and 1.1 configurations have left the sources.
 
-The power plan and its review are in the plan and the design review, and the run in
-``runs/007-power-recovery.rst``.
+The power plan and its review are in the plan and the design review, and the runs in
+``runs/007-power-recovery.rst``. The recorded run at commit ``0a873f9`` passed every check but
+the project faults, where two fault patches no longer applied; rebuilt, they passed on their own.
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit ``47d4e9a``
+with an empty home, rebuilt the 1.1 layout to its released SHA-256 and the 1.2 layout to the
+recorded DEF, and gave SIGNOFF PASS with release true, 31 checks, the record's figures matched
+and nothing open.
 
 Figures against 1.1
 -------------------

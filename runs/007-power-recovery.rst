@@ -243,6 +243,30 @@ grew from 2.44 to 2.79 mW with the new gated branches.
 The placement moved with the new netlist, while the macros, the fences and the pins stayed, so
 ``doc/layout.png`` and ``runs/layout_routed.png`` are redrawn from the recorded layout.
 
+The release run
+===============
+
+``make signoff SIGNOFF_FLAGS=--release`` ran once in a fresh clone of commit ``47d4e9a``, with an
+empty home and a new build folder, in 122 minutes. It rebuilt the 1.1 layout from its release
+commit (its DEF and GDS matched the SHA-256 of the 1.1 release run), the pin table check passed,
+and the flow rebuilt the 1.2 layout to the recorded DEF (``aacd00dd``). It ended:
+
+.. code-block:: text
+
+    PASS  frozen       4 of 4 items passed
+    PASS  goals        17 of 17 items passed, 0 s
+    PASS  faults       9 of 9 items passed, 490 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS kvc_slice-1.2: 31 passed; not applicable: lock, antenna, levels
+    project checks: PASS
+    leakage_ss: kvc_slice at SS, total 1.7873298 mW, limit 1.7971334 mW
+    leakage_ss: PASS
+    leakage check on an all-SLVT layout: caught
+    PASS hand-off set: 14 views in build/handoff
+
+The clone had no locked copy of the specification's files beside it, so the lock check had
+nothing to compare. Nothing was opened, and ``signoff/pending`` stays empty.
+
 What was not run
 ================
 

@@ -141,4 +141,14 @@ runs compare their main figures with it.
      - 0
      - 68,381 cells, 53.4% used; 78.02 mW
      - ``007-power-recovery.rst``
+   * - release 1.2, release run in a fresh clone
+     - ``47d4e9a``
+     - 1.1 rebuilt, whole flow and sign-off with ``--release``, SIGNOFF PASS
+     - +50.2
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - 68,381 cells, 53.4% used; 78.02 mW
+     - ``007-power-recovery.rst``
 
