@@ -27,7 +27,7 @@ $(eval $(call stamp_rule,route,$(PNR_RESULTS)/5_1_cts.def $(BACKEND_COMMON) flow
 $(PNR_RESULTS)/5_3_route.def: $(call pnr_stamp,route)
 	$(call backend_run,route,$(ROUTE_THREADS))
 
-$(eval $(call stamp_rule,eco,$(PNR_RESULTS)/5_3_route.def $(BACKEND_COMMON) flow/eco.tcl,$(ROUTE_THREADS)))
+$(eval $(call stamp_rule,eco,$(PNR_RESULTS)/5_3_route.def $(BACKEND_COMMON) flow/eco.tcl flow/eco_common.tcl,$(ROUTE_THREADS)))
 $(PNR_RESULTS)/5_4_eco.def: $(call pnr_stamp,eco)
 	$(call backend_run,eco,$(ROUTE_THREADS))
 
