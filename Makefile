@@ -41,8 +41,9 @@ include tools/backend.mk
 include tools/checks.mk
 
 PLACED_DEF ?= $(PNR_RESULTS)/4_3_place.def
-FINAL_DEF ?= $(PNR_RESULTS)/6_final.def
-FINAL_GDS ?= $(PNR_RESULTS)/6_final.gds
+# The final layout is release 1.4's: the ECO on the routed 1.3 layout (tools/eco.mk)
+FINAL_DEF ?= $(ECO_RESULTS)/6_final.def
+FINAL_GDS ?= $(ECO_RESULTS)/6_final.gds
 
 # Synthesis
 #
@@ -95,7 +96,7 @@ sim:
 
 BENCH_DIR := $(BUILD)/ci-bench
 
-bench:
+bench: $(ECO_DIR)/design.json
 	@diff <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))') \
 	    <(grep -v '^[[:space:]]*$$' tb/kvc_tb.f) > /dev/null \
 	    || { echo "design.json lists other testbench files than tb/kvc_tb.f"; exit 1; }
@@ -176,7 +177,7 @@ flow-checks: $(PLACED_DEF)
 
 # Continuous integration
 CI_STEPS := bench:45 model:2 synth:10 vt-synth:2:synth place:25:synth flow-checks:5:place vt-placed:2:place \
-    equiv:25:place early:30:place floorplan-check:5:place reset-x-rtl:20 tap-example:10 \
+    equiv:25:place early:30:place floorplan-check:5:place reset-x-rtl:20 eco-reset-x-rtl:20 tap-example:10 \
     grade-design-check:1 quantizer-equiv:5 quantizer-equiv-fault:5
 
 ci:
@@ -186,33 +187,91 @@ ci:
 power-sources: $(PNR_RESULTS)/power_sources.toml
 	cp $< signoff/$(TOP).power.toml
 
-# Release 1.2, the start of the [frozen] tables of 1.3
+# Earlier releases, rebuilt from their release commits
 #
-# Its layout is rebuilt from its release commit, so this needs the repository's history, and it
-# must equal the layout of the 1.2 release run. Variables of this make stay out of the inner one.
+# Release 1.3's layout is the start of the 1.4 ECO and of both [frozen] tables, and release 1.2's
+# gives the pin table and the quantizer's reference. Each is rebuilt in its own folder from its
+# release commit, so this needs the repository's history, and must equal the layout of that
+# release's run. Variables of this make stay out of the inner one.
 RELEASE_1_2_COMMIT := 47d4e9aa616e7ba61bb382aa0c13a3b092446801
 RELEASE_1_2_DIR := $(BUILD)/release-1.2
 RELEASE_1_2_RESULTS := $(RELEASE_1_2_DIR)/src/build/pnr/results
+RELEASE_1_3_COMMIT := a80dd01b55512c35a8f214935e5ced09d12245dc
+RELEASE_1_3_DIR := $(BUILD)/release-1.3
+RELEASE_1_3_RESULTS := $(RELEASE_1_3_DIR)/src/build/pnr/results
 
-.PHONY: release-1.2 release-1.2-check tap-example
+# $(call release_rules,VERSION,COMMIT,DIR,RESULTS)
+define release_rules
+.PHONY: release-$(1) release-$(1)-check
 
-release-1.2: $(RELEASE_1_2_DIR)/matched
+release-$(1): $(3)/matched
 
-$(RELEASE_1_2_DIR)/src/Makefile:
-	@rm -rf $(RELEASE_1_2_DIR)/src
-	@mkdir -p $(RELEASE_1_2_DIR)/src
-	git archive --format=tar $(RELEASE_1_2_COMMIT) | tar -x -C $(RELEASE_1_2_DIR)/src
+$(3)/src/Makefile:
+	@rm -rf $(3)/src
+	@mkdir -p $(3)/src
+	git archive --format=tar $(2) | tar -x -C $(3)/src
 
-$(RELEASE_1_2_DIR)/matched: $(RELEASE_1_2_DIR)/src/Makefile signoff/release-1.2.sha256
-	@rm -f $@
-	@echo "release 1.2 from $(RELEASE_1_2_COMMIT), log in $(RELEASE_1_2_DIR)/build.log"
-	@env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL $(SUB_MAKE) -C $(RELEASE_1_2_DIR)/src finish gds \
-	    > $(RELEASE_1_2_DIR)/build.log 2>&1 || { tail -n 20 $(RELEASE_1_2_DIR)/build.log; exit 1; }
-	@$(SUB_MAKE) release-1.2-check
-	@touch $@
+$(3)/matched: $(3)/src/Makefile signoff/release-$(1).sha256
+	@rm -f $$@
+	@echo "release $(1) from $(2), log in $(3)/build.log"
+	@env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL $$(SUB_MAKE) -C $(3)/src finish gds \
+	    > $(3)/build.log 2>&1 || { tail -n 20 $(3)/build.log; exit 1; }
+	@$$(SUB_MAKE) release-$(1)-check
+	@touch $$@
 
-release-1.2-check:
-	@cd $(RELEASE_1_2_RESULTS) && sha256sum --strict -c $(abspath signoff/release-1.2.sha256)
+release-$(1)-check:
+	@cd $(4) && sha256sum --strict -c $$(abspath signoff/release-$(1).sha256)
+endef
+
+$(eval $(call release_rules,1.2,$(RELEASE_1_2_COMMIT),$(RELEASE_1_2_DIR),$(RELEASE_1_2_RESULTS)))
+$(eval $(call release_rules,1.3,$(RELEASE_1_3_COMMIT),$(RELEASE_1_3_DIR),$(RELEASE_1_3_RESULTS)))
+
+# Release 1.4: the functional ECO on the routed 1.3 layout
+#
+# make eco-sources copies the 1.3 RTL, bench and design.json to $(ECO_DIR)/src and applies the
+# patches in eco/; the 1.3 files stay as they are, so make still rebuilds 1.3 from them. The
+# patched RTL is synthesized on its own with the flow's constraints, and the ECO stage copies the
+# changed cones from that netlist into the rebuilt 1.3 layout (tools/eco.mk, flow/eco_function.tcl).
+ECO_DIR ?= $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_SOURCES_IN := $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv) tb/kvc_tb.f design.json $(ECO_PATCHES) \
+    scripts/eco_sources.py
+
+.PHONY: eco-sources eco-synth
+
+eco-sources: $(ECO_DIR)/design.json
+
+$(ECO_DIR)/sources.sha256: FORCE
+	@scripts/stamp $@ 'eco sources $(ECO_PATCHES)' $(ECO_SOURCES_IN)
+
+$(ECO_DIR)/design.json: $(ECO_DIR)/sources.sha256
+	@python3 scripts/eco_sources.py --out $(ECO_DIR) $(ECO_PATCHES)
+
+$(ECO_RTL_FILES): $(ECO_DIR)/design.json ;
+
+# The 1.15 GHz grade's design description of the patched sources
+$(ECO_DIR)/design_1150.json: $(ECO_DIR)/design.json scripts/grade_design.py
+	python3 scripts/grade_design.py $< $@
+
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_SYNTH_RUN = $(call synth_command,$(TOP),$(ECO_SYNTH_DIR),$(FLOW_SDC),flat,$(ECO_RTL_FILES))
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_DIR)/design.json FORCE
+	@scripts/stamp $@ '$(ECO_SYNTH_RUN)' tools/synth.tcl $(ECO_RTL_FILES) $(SDC_FILES) $(SDC_HELPER)
+
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
+	@echo "synthesis of the patched $(TOP), log in $(ECO_SYNTH_DIR)/synth.log"
+	@rm -rf $(ECO_SYNTH_DIR)/stages
+	@$(ECO_SYNTH_RUN) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+
+include tools/eco.mk
+
+.PHONY: tap-example
 
 # The pin table that places every pin where release 1.2 has it (and 1.1 before it), regenerated
 # from the rebuilt 1.2 layout; make pin-table-check fails when the committed table differs from it
@@ -269,15 +328,23 @@ quantizer-equiv-fault:
 	    echo "quantizer equivalence on a changed clamp: caught"
 
 # The TAP examples of the test description
-tap-example: $(RTL_FILES)
-	@$(call tap_example_command,$(RTL_FILES),$(BUILD)/tap-example/tap_example.log)
+# The TAP examples of the test description, on release 1.4's RTL
+tap-example: $(ECO_DIR)/design.json
+	@$(call tap_example_command,$(ECO_RTL_FILES),$(BUILD)/tap-example/tap_example.log)
+
+# Four-state reset check of release 1.4's RTL
+ECO_MODELS = $(ECO_SRC)/tb/kvc_fault_pkg.sv $(wildcard $(ECO_SRC)/tb/models/*.sv)
+
+.PHONY: eco-reset-x-rtl
+eco-reset-x-rtl: $(ECO_DIR)/design.json
+	@$(SUB_MAKE) reset-x-rtl XCHECK_RTL='$(ECO_RTL_FILES)' XCHECK_MODELS='$(ECO_MODELS)' XCHECK_DIR=$(ECO_DIR)/xcheck
 
 # Leakage at SS on the workload's activity from the 1.0 GHz sign-off run, against 10% above release
 # 1.2's figure (1.787 mW, measured the same way on the layout and activity of its record run).
 # leakage-ss-fault shows the check failing on a copy of the layout with every RVT cell in SLVT.
 LEAKAGE_DIR ?= $(BUILD)/leakage
 LEAKAGE_DEF ?= $(FINAL_DEF)
-LEAKAGE_ACTIVITY ?= $(BUILD)/signoff/$(TOP)-1.3/activity/activity.tcl
+LEAKAGE_ACTIVITY ?= $(BUILD)/signoff/$(TOP)-1.4/activity/activity.tcl
 LEAKAGE_SS_LIMIT_MW := 1.966
 
 .PHONY: leakage-ss leakage-ss-fault
@@ -302,26 +369,40 @@ leakage-ss-fault: $(LEAKAGE_DEF)
 	    echo "leakage check on an all-SLVT layout: caught"
 
 # The project's own checks on the final layout: what the sign-off command doesn't measure
-FINAL_NETLIST ?= $(PNR_RESULTS)/6_final.v
-FINAL_CHAINS ?= $(PNR_RESULTS)/chains.json
+FINAL_NETLIST ?= $(ECO_RESULTS)/6_final.v
+FINAL_CHAINS ?= $(ECO_RESULTS)/chains.json
 PROJECT_CHECK_DIR ?= $(BUILD)
 
-project-checks: $(FINAL_DEF) $(FINAL_NETLIST)
+# Release 1.4 adds no register, so its chain description must be 1.3's line for line below the header
+CHAIN_START_CSV := $(PROJECT_CHECK_DIR)/chains-1.3/$(TOP)_chains.csv
+CHAIN_FINAL_CSV := $(PROJECT_CHECK_DIR)/chains-1.4/$(TOP)_chains.csv
+
+project-checks: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_CHAINS) $(ECO_DIR)/design.json
 	@status=0; \
 	    tclsh scripts/vt_mix.tcl $(FINAL_DEF) $(SLVT_LIMIT_PCT) || status=1; \
 	    python3 scripts/check_chains.py --netlist $(FINAL_NETLIST) --chains $(FINAL_CHAINS) || status=1; \
 	    python3 scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST) --chains $(FINAL_CHAINS) \
 	        --work $(PROJECT_CHECK_DIR)/scan-shift || status=1; \
-	    $(SUB_MAKE) reset-x-rtl XCHECK_RTL='$(XCHECK_RTL)' XCHECK_DIR=$(PROJECT_CHECK_DIR)/xcheck || status=1; \
-	    $(SUB_MAKE) reset-x-netlist XCHECK_NETLIST=$(FINAL_NETLIST) XCHECK_DIR=$(PROJECT_CHECK_DIR)/xcheck/final || status=1; \
+	    python3 scripts/check_spares.py --def $(FINAL_DEF) || status=1; \
+	    python3 scripts/chain_description.py --netlist $(ECO_START_NETLIST) --def $(ECO_START_DEF) \
+	        --chains $(RELEASE_1_3_RESULTS)/chains.json --out $(CHAIN_START_CSV) || status=1; \
+	    python3 scripts/chain_description.py --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) \
+	        --chains $(FINAL_CHAINS) --out $(CHAIN_FINAL_CSV) || status=1; \
+	    if cmp -s <(grep -v '^#' $(CHAIN_START_CSV)) <(grep -v '^#' $(CHAIN_FINAL_CSV)); then \
+	        echo "chain description: PASS equal to release 1.3's below the header"; \
+	    else echo "chain description: FAIL differs from release 1.3's"; status=1; fi; \
+	    $(SUB_MAKE) reset-x-rtl XCHECK_RTL='$(ECO_RTL_FILES)' XCHECK_MODELS='$(ECO_MODELS)' \
+	        XCHECK_DIR=$(PROJECT_CHECK_DIR)/xcheck || status=1; \
+	    $(SUB_MAKE) reset-x-netlist XCHECK_NETLIST=$(FINAL_NETLIST) XCHECK_MODELS='$(ECO_MODELS)' \
+	        XCHECK_DIR=$(PROJECT_CHECK_DIR)/xcheck/final || status=1; \
 	    if [ $$status -ne 0 ]; then echo "project checks: FAIL"; exit 1; fi; echo "project checks: PASS"
 
 # Hand-off set: the views under the block's own names, the chain description, and views.txt with
 # each file's sha256, the checkout's commit and the sign-off report's verdict
-HANDOFF_RESULTS ?= $(PNR_RESULTS)
+HANDOFF_RESULTS ?= $(ECO_RESULTS)
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_VIEWS = $(HANDOFF_RESULTS)/6_final.gds $(foreach corner,slow typical fast,$(HANDOFF_RESULTS)/$(TOP)_$(corner).lib)
-SIGNOFF_REPORTS ?= $(BUILD)/signoff/$(TOP)-1.3/report.json $(BUILD)/signoff/$(TOP)_1150-1.3/report.json
+SIGNOFF_REPORTS ?= $(BUILD)/signoff/$(TOP)-1.4/report.json $(BUILD)/signoff/$(TOP)_1150-1.4/report.json
 
 handoff: handoff-set
 
@@ -333,16 +414,17 @@ handoff-set: $(HANDOFF_VIEWS) $(HANDOFF_RESULTS)/6_final.def $(HANDOFF_RESULTS)/
 	    --out $(HANDOFF_DIR) $(addprefix --signoff-report ,$(SIGNOFF_REPORTS))
 
 # Power of the signed-off layout by part, unit and clock gate, from the sign-off run's folder
-POWER_RUN ?= $(BUILD)/signoff/$(TOP)-1.3
+POWER_RUN ?= $(BUILD)/signoff/$(TOP)-1.4
 
 power-breakdown:
 	python3 scripts/power_breakdown.py $(POWER_RUN) --rst $(POWER_RUN)/power_breakdown.rst
 
-# Sign-off outside CI. make signoff builds release 1.3 and the 1.2 layout that its [frozen] tables
-# start from, and runs the sign-off command on the configurations of both speed grades side by
-# side, each in its own folder, while the project's own checks run on the layout. Then come the
-# leakage check on the 1.0 GHz run's activity and the hand-off set. SIGNOFF_FLAGS=--record writes
-# each run's figures to runs/signoff.csv.
+# Sign-off outside CI. make signoff builds release 1.4: the 1.3 layout from its release commit, the
+# patched RTL's netlist and the ECO on the 1.3 layout, with its fill, GDS and views. It runs the
+# sign-off command on the configurations of both speed grades side by side, each in its own
+# folder, while the project's own checks run on the ECO's layout. Then come the leakage check on
+# the 1.0 GHz run's activity and the hand-off set. SIGNOFF_FLAGS=--record writes each run's figures
+# to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 CONFIG_1150 := signoff/$(TOP)_1150.toml
 GRADE_DESIGN := design_1150.json
@@ -365,8 +447,8 @@ SIGNOFF_JOBS ?= 3
 signoff_run = echo "sign-off of $(1) with -j $(SIGNOFF_JOBS), log in $(2)"; \
     ( signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(2) 2>&1 ) &
 
-signoff: release-1.2 $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST) views
-	@$(SUB_MAKE) pin-table-check grade-design-check
+signoff: release-1.3 eco-finish eco-gds eco-views $(ECO_SYNTH_NETLIST) $(ECO_DIR)/design.json $(ECO_DIR)/design_1150.json
+	@$(SUB_MAKE) grade-design-check
 	@status=0; mkdir -p $(BUILD); \
 	    $(call signoff_run,$(CONFIG),$(BUILD)/signoff.log) run_1000=$$!; \
 	    $(call signoff_run,$(CONFIG_1150),$(BUILD)/signoff_1150.log) run_1150=$$!; \

@@ -324,13 +324,22 @@ macro write drops the vector, which in practice means a reset whose ``rst_n`` fa
 cycles before beat 1 is accepted. The first write beat or read request can be taken in the first cycle in which the ready
 is high. At power-up ``trst_n`` must be low before ``rst_n`` is released, because the TAP's start request
 is unknown until its reset and could otherwise start BIST. After that, both resets may be
-asserted together and in any order. A BIST start is never repeated, and
-never lost once the TAP has read "running":
+asserted together and in any order. A BIST start is never repeated, and the resets act on it
+as follows:
 
 * a start requested while the core is in reset runs once the reset ends;
 * a core reset during a run ends it, and the status then reads "not run";
-* a TAP reset before the request has reached the core may drop the start (the TAP can't have
-  read "running" yet); after that, the run continues and its result stays readable.
+* ``trst_n`` drops a start that the core has not yet taken, even one that has read "running"
+  while the core was held in reset or its clock was stopped; a run that the core has started
+  continues, and its result stays readable.
+
+A start is pending from the Update-DR that accepts it until the core takes it, which needs ``clk``
+running and the core out of reset. If TMS takes the TAP to Test-Logic-Reset while a start is
+pending, the start is either taken exactly once or dropped, and no other outcome is allowed. This
+release always takes it: Test-Logic-Reset clears the instruction but not the pending start, so BIST
+runs once when the core is able to take it. In both outcomes the status reads "not run",
+"running" or a whole result (pass, or fail with all its fields from one run), never a mix, and a
+later start is accepted as usual once the status no longer reads "running".
 
 Test access port
 ================
@@ -345,7 +354,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. The IR captures `
      - data register
    * - IDCODE
      - 0001
-     - 32 bits, ``0x14B56001``; selected after reset
+     - 32 bits, ``0x24B56001``; selected after reset
    * - USER_BIST
      - 1000
      - 24 bits, below
@@ -391,23 +400,50 @@ USER_BIST register
      - ignored
    * - 22
      - 0
-     - ignored
+     - start code, with bits 23, 21 and 20
    * - 23
      - 0
-     - 1 starts BIST if it is idle
+     - start code, with bits 22 to 20
 
-The failure fields are valid when the result is 3 and read 0 otherwise. Update-DR acts on bit 23
-alone. It captures 0 and takes ``tdi`` on every Shift-DR cycle, so it holds the last bit shifted
-in. A scan whose last bit is 0 only reads the status, whatever its length, and Capture-DR
-straight to Exit1-DR and Update-DR reads it too. The result and the failure fields can therefore
-be read any number of times. A 24-bit scan of ``0x800000`` starts BIST when it is idle.
+The failure fields are valid when the result is 3 and read 0 otherwise. Update-DR starts BIST
+only when bits 23 to 20 hold the start code ``1011`` and BIST is idle (the result is not 1).
+Every other value only reads the status. Those four bits are the last four shifted in, so a
+24-bit scan of ``0xB00000`` starts BIST and any scan whose last four bits are not ``1011`` does
+not. A constant fill of any length never starts BIST, whether all zeros or all ones (an undriven
+``tdi`` reads 1 by the standard's pull-up). Bits 23 and 22 capture 0, and a scan of one to three
+bits leaves one of them in bit 21 or 20, where the code has 1s. A scan shorter than four bits, or
+Capture-DR straight to Exit1-DR and Update-DR, therefore can't form the code, and the result and
+failure fields can be read any number of times. A start during a run, or with a start still
+pending, is ignored.
 
-This is the behaviour of releases 1.1 and 1.2. Release 1.0 took the start from bit 0, which captures the
-low bit of the result, and Update-DR acted on whatever bit had reached bit 0. Every scan had to
-shift exactly 24 bits there, because a shorter scan, or Capture-DR straight to Exit1-DR, wrote a
-captured bit back, and after a fail (result 3) that bit started a new run, which cleared the
-failure fields. Every release reads the same IDCODE. A start word of ``0x800001`` starts BIST on
-every release, and a 24-bit read of zeros is safe on all of them.
+Earlier releases
+----------------
+
+The USER_BIST fields and the Capture-DR values are the same in every release. The start rule and
+the IDCODE are not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - Update-DR starts BIST when
+     - IDCODE
+   * - 1.0
+     - bit 0 is 1
+     - ``0x14B56001``
+   * - 1.1 to 1.3
+     - bit 23 is 1
+     - ``0x14B56001``
+   * - 1.4
+     - bits 23 to 20 are ``1011``
+     - ``0x24B56001``
+
+Release 1.0 took the start from bit 0, which captures the low bit of the result, so every scan
+there had to shift exactly 24 bits. Releases 1.1 to 1.3 start on any scan whose last bit is 1,
+which includes a read with ``tdi`` undriven. The IDCODE's version field (bits 31 to 28) tells 1.4
+apart from them. A 24-bit start word of ``0xB00001`` starts BIST on every release, and a 24-bit
+read of zeros is safe on all of them. The old start words ``0x800000`` and ``0x000001`` do not
+start 1.4.
 
 Memory BIST
 ===========
@@ -439,8 +475,11 @@ Scan
 
 ``test_mode`` high selects test: the TAP's asynchronous reset is held off and ``scan_out`` is
 driven by the chains. With ``test_mode`` low, ``scan_out`` reads 0. In shift, ``test_mode`` and
-``scan_en`` are high and ``clk`` and ``tck`` run in phase at 10 ns; ``scan_in`` changes while the
-clocks are low and ``scan_out`` is read after the falling edge. There are 16 chains, ordered by
+``scan_en`` are high and ``clk`` and ``tck`` run in phase at 10 ns; ``scan_in``, ``scan_en`` and
+``test_mode`` change only while the clocks are low and ``scan_out`` is read after the falling edge. While ``scan_en`` is high, no
+macro sees a clock edge with ``ce_in`` or ``we_in`` high, so shifting never reads or writes an
+SRAM. Capture (``scan_en`` low) accesses the macros as the scanned-in state says, as in functional
+use. There are 16 chains, ordered by
 placement, with falling-edge cells at the head of their chain. Every scan cell inverts, so a
 bit's polarity at ``scan_out`` depends on its position. The stitch stage writes each chain's
 cells in order, with their inversions and lockup latches, as the chain description.

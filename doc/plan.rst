@@ -944,6 +944,114 @@ which the flow rebuilt to the same DEF. At 1.15 GHz setup is +29.1 ps at SS and 
 1.958 mW at SS. The worst class at 869 ps is now the read port's inputs (+28.6 ps), and each
 class that failed in 1.2 gained 62 to 122 ps.
 
+Functional ECO of release 1.4
+=============================
+
+Release 1.3 is signed off at both grades, but its test access has limits that a tester would meet
+on the first part. Any USER_BIST scan whose last bit is 1 starts BIST, and an undriven ``tdi``
+reads 1. Every release reads the same IDCODE. Scan shift opens every SRAM clock gate while the
+macros' ``ce`` and ``we`` come from shifting flops, so the macros take a random access at every
+shift edge. A Test-Logic-Reset by TMS with a start pending had never been run. The hand-off also
+lacks spare cells, and its Liberty gives clock-to-output arcs without the block's derates.
+
+Release 1.4 changes the function as a functional ECO on the routed 1.3 database, so timing
+closure at both grades, the outline, the pins and the clock tree stay as signed off. It is a
+drop-in for 1.3.
+
+Function
+--------
+
+The specification gives the new rules (interface, USER_BIST register and resets). The RTL
+change is ``eco/rtl.patch``, which make applies to a copy of the 1.3 sources:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - RTL
+     - registers or pins whose input function changes
+   * - start code ``1011`` in USER_BIST bits 23 to 20
+     - ``kvc_tap``: ``user_start`` compares four bits
+     - D of ``u_tap_bridge.request``
+   * - IDCODE ``0x24B56001`` (version 2)
+     - ``kvc_pkg``: ``IDCODE_VALUE``
+     - D of ``u_tap.data_shift[28]`` and ``[29]``
+   * - macros quiet in scan shift
+     - the three SRAM wrappers: ``ce_in`` and ``we_in`` are ANDed with the inverse of
+       ``test_enable`` (the scan enable)
+     - ``ce_in`` and ``we_in`` of all 11 macros
+
+The macro clock gate is left as it is. In shift it still opens (its test enable is the scan
+enable), but with ``ce_in`` and ``we_in`` low the macro does nothing at the edge. Gating the
+clock itself in shift would leave the macros' inputs without a clock in the shift mode's timing,
+and would change the tree's cells. In capture and in functional use ``scan_en`` is low and the
+AND passes the enables unchanged, so capture and function are as in 1.3. The path from
+``scan_en`` to the macros is held constant by case analysis in every mode, so it adds no timed
+path. It adds one gate (about 10 to 15 ps at SS) to each macro enable path, whose slack in 1.3
+is the thing to watch.
+
+A Test-Logic-Reset reached by TMS does not touch the bridge's start request, so a pending start
+is kept and the core takes it once when it can. This needs no RTL change. The specification
+allows the start to be taken once or dropped, and the bench holds either outcome with an
+assertion. No register is added, so the scan chains, their order and the chain description stay
+as in 1.3.
+
+The ECO
+-------
+
+``make release-1.3`` rebuilds the 1.3 layout from its release commit and holds its DEF and GDS to
+``signoff/release-1.3.sha256``. The patched RTL is synthesized alone with the flow's constraints,
+and ``flow/eco_patch.py`` copies the changed cones out of that netlist into the 1.3 database:
+
+* ``eco/endpoints.txt`` names the pins of the table above. For each, the cone is traced back in
+  the new netlist to anchors: outputs of registers, clock gates and macros, input ports, and
+  nets that reach an unchanged input pin of a register, clock gate or macro. Register, clock
+  gate and macro names survive synthesis and layout, so each anchor is found on the 1.3 netlist
+  by instance and pin. A mux-scan register's functional input is its scan mux's B1 pin.
+* Where an anchor reaches several pins, the pin nearest the endpoints is taken. For the macro
+  enables this picks each macro row's own clock gate, whose enable is the 1.3 ``macro_ce``, and
+  its test enable, which is the scan enable's local buffer.
+* No new load goes on a synchronizer's first stage, so the request crossing keeps its
+  structure.
+* The gates that the moved endpoints leave without loads are removed, back to the registers.
+
+``flow/eco_function.tcl`` then adds the cone's cells, moves the endpoint pins, removes the dead
+gates, puts each new cell at the mean place of what it connects to, adds the spare cells, and
+runs the legalizer with every 1.3 cell locked, so that only new cells move. Only nets whose pins
+changed are routed again. Where the patch makes a scene worse than both the ECO's aim (25 ps of
+setup, 15 ps of hold) and the 1.3 start, up to three rounds repair it with every 1.3 cell held
+by ``dont_touch``, so repair sizes and buffers the new logic alone. The Vt passes of the timing
+ECO then run again, which turns cells with slack to spare into a higher threshold voltage with
+the same footprint. That pays for the spares' leakage. The flow's finish stage fills the rows
+again and writes the final files, and the GDS and timing views follow as for 1.3.
+
+Spare cells
+-----------
+
+Spare groups stand on a grid, so that every point of the standard-cell area lies within 30 um
+of a group (Manhattan distance). On a square grid of pitch p the farthest point lies p away
+from its group, so the pitch is 30 um or less. Each group holds the gates that a metal-only fix
+of this block has needed so far: inverters and a buffer (polarity and drive), NAND2 and NOR2
+(an extra term in an enable or a decode), AOI21 and OAI21 (a gated condition), a two-input
+mux or its nearest cell, and one flop for a missing pipeline stage. Spares are RVT for leakage,
+their inputs tied to a tie cell in their group, and set ``dont_touch``. The spare flop's clock
+is tied low, so it stays out of the chains and off the tree. ``flow/eco_spares.tcl`` gives the
+mix and places the groups, and ``scripts/check_spares.py`` counts the groups and their reach on
+the final DEF and fails on a gap.
+
+Sign-off and limits
+-------------------
+
+Both configurations judge the ECO's layout with the 1.3 targets. Their ``[frozen]`` tables start
+from the rebuilt 1.3 layout and keep ports, pins, pin order, outline, placement and clock tree.
+The removed gates and the fill cells, which the finish stage places again, are excepted with
+their reasons. The leakage at SS had 0.008 mW of margin in 1.3, so the spares and the new gates
+must be paid for by the Vt passes, and ``make leakage-ss`` judges it.
+
+The Liberty views' clock-to-output arcs now carry the block's on-chip derates, as their setup and
+hold arcs do, and the port comparison of the integration notes runs on every port at SS, TT and
+FF at both periods.
+
 RTL freeze
 ==========
 

@@ -482,7 +482,8 @@ def main():
         if is_scan_cell(cell):
             if len(chained.get(name, [])) != 1:
                 problems.append(f"{name} is on {len(chained.get(name, []))} chains")
-        elif re.match(r"DFF", cell):
+        elif re.match(r"DFF", cell) and not name.startswith("spare_"):
+            # Spare flops stay out of the chains; scripts/check_spares.py holds their clocks tied
             problems.append(f"{name} ({cell}) is no scan cell")
 
     if lengths and min(lengths) > 0:
