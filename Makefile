@@ -158,7 +158,7 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/passed.sha256
 EARLY_DIR := $(BUILD)/ci-early
 
 # Constraints and taps of both speed grades on the placed design
-early: $(PLACED_DEF)
+early: $(PLACED_DEF) $(ECO_DIR)/design.json $(ECO_DIR)/design_1150.json
 	@mkdir -p $(EARLY_DIR)
 	@status=0; for config in $(CONFIG) $(CONFIG_1150); do \
 	    name=$$(basename $$config .toml); \
@@ -178,7 +178,7 @@ flow-checks: $(PLACED_DEF)
 # Continuous integration
 CI_STEPS := bench:45 model:2 synth:10 vt-synth:2:synth place:25:synth flow-checks:5:place vt-placed:2:place \
     equiv:25:place early:30:place floorplan-check:5:place reset-x-rtl:20 eco-reset-x-rtl:20 tap-example:10 \
-    grade-design-check:1 quantizer-equiv:5 quantizer-equiv-fault:5
+    quantizer-equiv:5 quantizer-equiv-fault:5
 
 ci:
 	@MAKE='$(MAKE) PNR_DIR=$(BUILD)/ci-pnr' scripts/ci_run $(BUILD)/ci-run $(CI_STEPS)
@@ -427,19 +427,6 @@ power-breakdown:
 # to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 CONFIG_1150 := signoff/$(TOP)_1150.toml
-GRADE_DESIGN := design_1150.json
-
-.PHONY: grade-design grade-design-check
-
-# The 1.15 GHz grade's design description, generated from design.json by scripts/grade_design.py
-grade-design:
-	python3 scripts/grade_design.py design.json $(GRADE_DESIGN)
-
-grade-design-check:
-	@mkdir -p $(BUILD)
-	@python3 scripts/grade_design.py design.json $(BUILD)/$(GRADE_DESIGN) > /dev/null
-	@cmp -s $(BUILD)/$(GRADE_DESIGN) $(GRADE_DESIGN) || { echo "grade design: FAIL $(GRADE_DESIGN) is not generated from design.json"; exit 1; }
-	@echo "grade design: PASS $(GRADE_DESIGN) is generated from design.json"
 
 # $(call signoff_run,CONFIG,LOG): one configuration in the background; its process id in the shell's $$!
 # Two runs side by side take three cores each, so that both fit in memory beside the project checks.
@@ -448,7 +435,6 @@ signoff_run = echo "sign-off of $(1) with -j $(SIGNOFF_JOBS), log in $(2)"; \
     ( signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(2) 2>&1 ) &
 
 signoff: release-1.3 eco-finish eco-gds eco-views $(ECO_SYNTH_NETLIST) $(ECO_DIR)/design.json $(ECO_DIR)/design_1150.json
-	@$(SUB_MAKE) grade-design-check
 	@status=0; mkdir -p $(BUILD); \
 	    $(call signoff_run,$(CONFIG),$(BUILD)/signoff.log) run_1000=$$!; \
 	    $(call signoff_run,$(CONFIG_1150),$(BUILD)/signoff_1150.log) run_1150=$$!; \

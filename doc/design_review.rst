@@ -377,3 +377,105 @@ change. What failed was leakage at SS and power.
      - none
      - None needed.
      - bench ``workload``, ``core_reset``, ``tap_reset``; gate-level runs at 869 ps
+
+Review of the release 1.4 ECO plan
+==================================
+
+The reviewer had the requirements, the plan with its ECO section, the interface, the 1.3 RTL with
+the 1.4 patch, the patch and ECO scripts, and the reports of the first trials of the ECO stage. It
+worked every case of the start rule (scans of 0 to 25 bits with each fill, the last bits
+undriven, the old start words), a start during a run, during a core reset and across
+Test-Logic-Reset by TMS and by ``trst_n``, with ``clk`` running and stopped, the macros' clock
+gates and enables at the last shift edge and the first capture edge, hold at FF and setup at SS
+on the new paths, where the new cells stood, and the leakage at SS. It simulated the patched TAP,
+bridge and BIST controller in a testbench of its own, ran the TAP examples on the patched RTL,
+timed the 1.3 layout's macro pins in a timing session of its own, and summed the Liberty leakage
+of the trials' added and removed cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 30 18
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The copied cone drove ``ce_in`` and ``we_in`` of seven macros from one gate each, because
+       the new netlist merges the scan enable into each row's enable logic. The first trial read
+       -386 ps at SS on ``u_value`` ``we_in`` (a 999 ps slew on an AO32x1), and the upper row's
+       gates were legalized 49 um from their place.
+     - breaks a target
+     - Each macro's ``ce_in`` and ``we_in`` get an AND2 of their own 1.3 net and the inverse of the
+       scan enable at the macro's own clock gate (33 cells beside the macro pins), and the TAP
+       cones alone are copied from the netlist. The stage then kept setup at 22.5 ps against
+       22.3 before it, with no repair round.
+     - the ECO stage's lines; sign-off ``slack`` at both grades; ``equiv``
+   * - The copied cones loaded 1.3 nets on critical paths: ``_017576_`` feeds the high half's
+       write gate, whose enable went from +76 to -186 ps once two new gates hung on its INVx1
+       driver.
+     - breaks a target
+     - Every 1.3 net that the patch loads gets a BUFx2 by its driver, which takes all the new
+       loads, and new gates stand by their drivers.
+     - the ECO stage's lines; sign-off ``slack``
+   * - Repair after the patch was not held to the new logic: it put 2,578 hold buffers on 1.3
+       paths whose hold had not changed, still ended at -40 and -186 ps, and the stage exited
+       without an error. Its Vt passes then took a floor from the failing slack.
+     - breaks a target
+     - A round repairs only the side (setup or hold) that the patch made worse than both the
+       ECO's aim and the start, and the stage fails if any scene ends worse. The Vt passes keep
+       a floor of the aim or the start's worst setup, whichever is less. The released stage ran
+       no repair round.
+     - the ECO stage's lines (``repair rounds 0``)
+   * - ``[frozen]`` would fail: the removed gates and the spare flops were not excepted, and a
+       repair reused the name of a removed 1.3 cell (``hold2651``) for a new one elsewhere.
+     - breaks a target
+     - The seven removed gates and ``spare_*`` stand under ``except`` with their reason. Without
+       repair rounds no name is reused.
+     - sign-off ``frozen``
+   * - The leakage at SS could not be shown to hold: the first trial's repair added about 20 uW
+       against 8 uW of margin.
+     - breaks a target
+     - The spares and the patch cost about 0.5 uW. The Vt passes with the new floor turned 1,168
+       SLVT cells into LVT and 667 LVT cells into RVT without moving any, and the layout leaks
+       1.884 mW at SS on 1.3's activity.
+     - ``make leakage-ss``; sign-off ``leakage_power_mw`` goal
+   * - The TAP examples and the bench still expected IDCODE version 1 and started BIST with
+       ``0x800000``.
+     - breaks CI
+     - The bench and the TAP examples take the 1.4 values (``eco/tb.patch``), and the test
+       description gives them.
+     - CI ``bench`` and ``tap-example``
+   * - A 3-bit scan of 1, 0, 1 formed the first drafted code ``1010`` from the captured 0 in bit
+       20, while the specification said no scan under four bits could.
+     - breaks function
+     - The code is ``1011``. Bits 23 and 22 capture 0, and a scan of one to three bits leaves one
+       of them in bit 21 or 20, where the code has 1s.
+     - bench ``tap,start_pending`` (short scans); the reviewer's own testbench over every 3-bit
+       pattern
+   * - ``trst_n`` drops a start that has read "running" while the core is in reset or its clock
+       is stopped, and the specification said a start is never lost once "running" has been read.
+     - specification wrong
+     - The specification says that ``trst_n`` drops any start the core has not taken.
+     - bench ``tap,start_pending``
+   * - Nothing checked that the macros are quiet in shift: the bench held ``scan_en`` low, and the
+       equivalence check compares with ``scan_en`` at 0.
+     - weak test
+     - The macro models flag an edge with ``ce_in`` or ``we_in`` high while the bench shifts, and
+       the scan shift simulation of the final netlist does the same. The latter fails on the 1.3
+       netlist.
+     - bench ``bist,scan_quiet`` on RTL and netlists; ``scripts/scan_shift_sim.py``
+   * - ``scan_en`` reaches the new gates and the clock gates' test enables untimed, since case
+       analysis holds it in every mode, and the specification gave it no timing.
+     - note
+     - The specification says that ``scan_en`` and ``test_mode`` change only while the clocks are
+       low, as ``scan_in`` does.
+     - none beyond the specification
+
+Found sound: the copied TAP gates give the request, ``data_shift[28]`` and ``[29]`` the RTL's
+next state (decoded by hand); every listed start case other than the two rows above; a start
+during a run is ignored; ``trst_n`` during a run leaves it running; a core reset during a run
+reads "not run" and a later start works; Test-Logic-Reset with a start pending and ``clk`` stopped
+gives exactly one run; no result is ever half-written; the clock gate's latch keeps every macro
+edge in shift free of an enable; the first capture edge uses one ``macro_ce`` for the gate and the
+pins; hold at the macro pins at FF (64 to 142 ps in 1.3); no new load on a synchronizer's first
+stage; the TAP's new gates within 10 um of its flops.

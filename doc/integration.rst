@@ -316,3 +316,42 @@ Test
 The chip's test controller reaches BIST through the TAP and the scan chains through
 ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``. The IDCODE's manufacturer field is 0, for
 the chip team to set. The test note gives the procedures.
+
+A test program tells the releases apart by the IDCODE's version field, and starts BIST with the
+word that its release takes (the interface gives the rule of each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - IDCODE
+     - USER_BIST start word (24 bits)
+   * - 1.0
+     - ``0x14B56001``
+     - ``0x000001``
+   * - 1.1 to 1.3
+     - ``0x14B56001``
+     - ``0x800000``
+   * - 1.4
+     - ``0x24B56001``
+     - ``0xB00000``
+
+``0xB00001`` starts every release, and a read of 24 zeros starts none. From release 1.4 a scan
+whose last bits come from an undriven ``tdi`` (all ones) never starts BIST.
+
+From release 1.4 the SRAMs are quiet in scan shift: while ``scan_en`` is high no macro sees a clock
+edge with ``ce_in`` or ``we_in`` high, so shifting neither reads nor writes them. In 1.3 and before,
+the macros took a random access at every shift edge. ``scan_en`` and ``test_mode`` must change only
+while ``clk`` is low, as ``scan_in`` does.
+
+Spare cells
+-----------
+
+Release 1.4 carries 54 groups of spare cells for later metal-only changes, on a 9 by 6 grid, so
+that every point of the standard-cell area lies within 30 um of a group (27.9 um at worst). Each
+group holds three inverters (one x2), NAND2, NOR2, AOI21, OAI21, AO22 (the kit has no two-input
+mux; with one of the group's inverters on its select it serves as one), a buffer and a plain
+DFFHQNx1 flop, with a TIELO and a TIEHI cell, all RVT. Their inputs are tied to the group's tie
+cells and their outputs are open. The flop's clock is tied low, so it is in no chain and on no
+clock tree. The instances are named ``spare_<column>_<row>_<kind>``, columns from the west and
+rows from the south, and ``scripts/check_spares.py`` counts the groups and their reach on a DEF.

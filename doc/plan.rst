@@ -987,8 +987,9 @@ clock itself in shift would leave the macros' inputs without a clock in the shif
 and would change the tree's cells. In capture and in functional use ``scan_en`` is low and the
 AND passes the enables unchanged, so capture and function are as in 1.3. The path from
 ``scan_en`` to the macros is held constant by case analysis in every mode, so it adds no timed
-path. It adds one gate (about 10 to 15 ps at SS) to each macro enable path, whose slack in 1.3
-is the thing to watch.
+path, and the specification has ``scan_en`` change only while the clocks are low. It adds one
+gate (about 10 to 15 ps at SS) to each macro enable path, which had 67 to 224 ps of setup slack
+at SS in 1.3.
 
 A Test-Logic-Reset reached by TMS does not touch the bridge's start request, so a pending start
 is kept and the core takes it once when it can. This needs no RTL change. The specification
@@ -1001,29 +1002,41 @@ The ECO
 
 ``make release-1.3`` rebuilds the 1.3 layout from its release commit and holds its DEF and GDS to
 ``signoff/release-1.3.sha256``. The patched RTL is synthesized alone with the flow's constraints,
-and ``flow/eco_patch.py`` copies the changed cones out of that netlist into the 1.3 database:
+and ``flow/eco_patch.py`` copies the TAP's changed cones out of that netlist into the 1.3
+database:
 
-* ``eco/endpoints.txt`` names the pins of the table above. For each, the cone is traced back in
-  the new netlist to anchors: outputs of registers, clock gates and macros, input ports, and
-  nets that reach an unchanged input pin of a register, clock gate or macro. Register, clock
-  gate and macro names survive synthesis and layout, so each anchor is found on the 1.3 netlist
-  by instance and pin. A mux-scan register's functional input is its scan mux's B1 pin.
-* Where an anchor reaches several pins, the pin nearest the endpoints is taken. For the macro
-  enables this picks each macro row's own clock gate, whose enable is the 1.3 ``macro_ce``, and
-  its test enable, which is the scan enable's local buffer.
-* No new load goes on a synchronizer's first stage, so the request crossing keeps its
-  structure.
+* ``eco/endpoints.txt`` names the D pins of the request and of ``data_shift[28]`` and ``[29]``.
+  For each, the cone is traced back in the new netlist to anchors: outputs of registers, clock
+  gates and macros, input ports, and nets that reach an unchanged input pin of a register,
+  clock gate or macro. Register, clock gate and macro names survive synthesis and layout, so
+  each anchor is found on the 1.3 netlist by instance and pin. A mux-scan register's functional
+  input is its scan mux's B1 pin.
+* Where an anchor reaches several pins, the pin nearest the endpoints is taken, and no new load
+  goes on a synchronizer's first stage, so the request crossing keeps its structure.
 * The gates that the moved endpoints leave without loads are removed, back to the registers.
+  On the rebuilt 1.3 layout these are seven gates of the old request and IDCODE logic.
 
-``flow/eco_function.tcl`` then adds the cone's cells, moves the endpoint pins, removes the dead
-gates, puts each new cell at the mean place of what it connects to, adds the spare cells, and
-runs the legalizer with every 1.3 cell locked, so that only new cells move. Only nets whose pins
-changed are routed again. Where the patch makes a scene worse than both the ECO's aim (25 ps of
-setup, 15 ps of hold) and the 1.3 start, up to three rounds repair it with every 1.3 cell held
-by ``dont_touch``, so repair sizes and buffers the new logic alone. The Vt passes of the timing
-ECO then run again, which turns cells with slack to spare into a higher threshold voltage with
-the same footprint. That pays for the spares' leakage. The flow's finish stage fills the rows
-again and writes the final files, and the GDS and timing views follow as for 1.3.
+The macro enables are not copied. Synthesis merges the AND with the scan enable into each row's
+enable logic, so the copied cone drove the enables of seven macros from one gate, up to 200 um
+away, which read -386 ps at SS in the first trial. ``flow/eco_function.tcl`` puts the same
+function at each macro instead: its ``ce_in`` and ``we_in`` each get an AND2 of their own 1.3 net
+and the inverse of the scan enable that the macro's own clock gate takes at its test enable. That
+is 33 cells beside the macro pins, and no 1.3 cell loses its load. The sign-off's equivalence
+check proves the layout equal to the new netlist with ``scan_en`` at 0, and the bench and the
+scan shift simulation check the macros with ``scan_en`` high.
+
+The stage adds the cells, moves the endpoint pins and removes the dead gates. Every 1.3 net that
+the patch loads gets a BUFx2 by its driver, which takes all the new loads, because a 1.3 driver is
+held as it is and a new load far away slowed a 1.3 clock gate's enable by 260 ps in the second
+trial. New gates stand by the cells that drive them, and the pin gates by their macro pins. The
+spare cells come in, and the legalizer runs with every 1.3 cell locked, so that only new cells
+move. Only nets whose pins changed are routed again. Where the patch makes setup or hold worse
+than both the ECO's aim (25 ps of setup, 15 ps of hold) and the 1.3 start, a repair round fixes
+that side alone with every 1.3 cell held by ``dont_touch``, and the stage fails if a scene still
+ends worse. The Vt passes of the timing ECO then run with a floor of the aim or the start's worst
+setup, whichever is less, which turns cells with slack to spare into a higher threshold voltage
+with the same footprint. The flow's finish stage fills the rows again and writes the final files,
+and the GDS and timing views follow as for 1.3.
 
 Spare cells
 -----------

@@ -122,7 +122,7 @@ foreach macro [$block getInsts] {
     }
     set scan_enable [[$clock_gate findITerm SE] getNet]
     set name eco_[string map {. _} [$macro getName]]
-    set invert [odb::dbInst_create $block $invert_master ${name}_shift_n]
+    set invert [odb::dbInst_create $block $invert_master ${name}_shift_invert]
     set shift_n [odb::dbNet_create $block ${name}_shift_n]
     [$invert findITerm A] connect $scan_enable
     [$invert findITerm Y] connect $shift_n
@@ -130,7 +130,7 @@ foreach macro [$block getInsts] {
     foreach pin $::env(ECO_MACRO_PINS) {
         set term [$macro findITerm $pin]
         set old_net [$term getNet]
-        set gate [odb::dbInst_create $block $gate_master ${name}_$pin]
+        set gate [odb::dbInst_create $block $gate_master ${name}_${pin}_gate]
         set gated [odb::dbNet_create $block ${name}_$pin]
         [$gate findITerm A] connect $old_net
         [$gate findITerm B] connect $shift_n
@@ -268,7 +268,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
             continue
         }
         set points [connected_places $inst $placed input]
-        if {[string match eco_u_store_*_shift_n [$inst getName]] || [string match eco_u_store_*_u_macro_*_in [$inst getName]]} {
+        if {[string match eco_u_store_*_shift_invert [$inst getName]] || [string match eco_u_store_*_u_macro_*_in_gate [$inst getName]]} {
             set points [connected_places $inst $placed output]
         }
         if {[llength $points] == 0} {

@@ -1,36 +1,37 @@
 #!/usr/bin/env python3
-"""Write design_1150.json, the design description of the 1.15 GHz grade, from design.json.
+"""Write the design description of the 1.15 GHz grade from that of the 1.0 GHz grade.
 
 The grade's description differs only in the core clock's period (0.869 ns, which the bench takes
-as +period_ns) and in the flow's constraints. JSON holds no comment, so the Makefile names this
-script as the file's generator, and make grade-design-check fails when the committed file is not
-this script's output.
+as +period_ns) and in the flow's constraints. make writes it beside the ECO's patched
+design.json, which names the sources of release 1.4.
 """
 import argparse
 import json
 import sys
 
-CLOCK_1000 = '{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}'
-CLOCK_1150 = '{"port": "clk", "period_ns": 0.869, "target_ns": 0.869}'
-SDC_1000 = '"sdc": ["constraints/func.sdc"]'
-SDC_1150 = '"sdc": ["constraints/func_1150.sdc"]'
+PERIOD_1000 = 1.0
+PERIOD_1150 = 0.869
+SDC_1000 = ["constraints/func.sdc"]
+SDC_1150 = ["constraints/func_1150.sdc"]
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("source", help="design.json")
-    parser.add_argument("out", help="design_1150.json")
+    parser.add_argument("source", help="design.json of the 1.0 GHz grade")
+    parser.add_argument("out", help="design.json of the 1.15 GHz grade")
     options = parser.parse_args()
-    text = open(options.source).read()
-    for old in (CLOCK_1000, SDC_1000):
-        if text.count(old) != 1:
-            sys.exit(f"grade_design: FAIL {options.source} holds {text.count(old)} copies of {old}, not one")
-    text = text.replace(CLOCK_1000, CLOCK_1150).replace(SDC_1000, SDC_1150)
-    design = json.loads(text)
-    if design["clocks"][0]["port"] != "clk" or design["clocks"][0]["period_ns"] != 0.869:
-        sys.exit("grade_design: FAIL the first clock is not clk at 0.869 ns")
+    with open(options.source) as handle:
+        design = json.load(handle)
+    clocks = [clock for clock in design["clocks"] if clock["port"] == "clk"]
+    if len(clocks) != 1 or clocks[0]["period_ns"] != PERIOD_1000 or clocks[0]["target_ns"] != PERIOD_1000:
+        sys.exit(f"grade_design: FAIL {options.source} has no single clk at {PERIOD_1000} ns")
+    if design["flow"]["sdc"] != SDC_1000:
+        sys.exit(f"grade_design: FAIL {options.source} names the constraints {design['flow']['sdc']}, not {SDC_1000}")
+    clocks[0]["period_ns"] = PERIOD_1150
+    clocks[0]["target_ns"] = PERIOD_1150
+    design["flow"]["sdc"] = SDC_1150
     with open(options.out, "w") as out:
-        out.write(text)
+        out.write(json.dumps(design, indent=2) + "\n")
     print(f"grade_design: wrote {options.out} from {options.source}")
 
 

@@ -14,12 +14,12 @@ def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
 # Every cell of 1.3 stays where it was. The ECO removes the gates that its new cones left without
-# loads, and the finish stage fills the rows again around the new cells.
+# loads, and adds spare cells.
 [frozen]
 start = "$start/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*", "spare_*", "_074292_", "_074293_", "_084642_", "_084652_", "_084654_", "_084656_", "rebuffer28"]
-reason = "a functional ECO of the test access on the 1.3 layout: the changed cones are new cells, the gates they replace are removed (flow/eco_function.tcl lists them in eco_function_cells.rpt), and fill cells are taken out before the new cells are legalized and placed again after"
+except = ["spare_*", "_074292_", "_074293_", "_084642_", "_084652_", "_084654_", "_084656_", "rebuffer28"]
+reason = "a functional ECO of the test access on the 1.3 layout: the TAP cones that the patch replaces lose seven gates (_074292_, _074293_, _084642_, _084652_, _084654_, _084656_ and rebuffer28, listed by flow/eco_function.tcl in eco_function_cells.rpt), and 54 groups of spare cells come in, each with a flop whose clock is tied low, off the tree and out of the chains"
 
 # SRAM macros, simulated by our own models, because the kit's OR each write into the old word
 [[macro]]
@@ -148,3 +148,10 @@ needs = ["build/release-1.3/src/build/pnr/results/6_final.def", "build/release-1
 patch = "tests/cases/faults/rd_valid_unreset.patch"
 command = "make eco-reset-x-rtl"
 says = "reset X check of rtl: FAIL"
+
+[[fault]]
+name = "spare_group_removed"
+build = "python3 tests/cases/faults/remove_spare_group.py build/eco/pnr/results/6_final.def build/eco/pnr/results/6_final.def"
+command = "python3 scripts/check_spares.py --def build/eco/pnr/results/6_final.def"
+says = "check_spares: FAIL"
+needs = ["build/eco/pnr/results/6_final.def"]
