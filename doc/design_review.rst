@@ -450,8 +450,8 @@ of the trials' added and removed cells.
      - breaks function
      - The code is ``1011``. Bits 23 and 22 capture 0, and a scan of one to three bits leaves one
        of them in bit 21 or 20, where the code has 1s.
-     - bench ``tap,start_pending`` (short scans); the reviewer's own testbench over every 3-bit
-       pattern
+     - bench ``bist_read`` (every pattern of one to three bits, before a run, after a fail and
+       after a pass); the reviewer's own testbench found the case on ``1010``
    * - ``trst_n`` drops a start that has read "running" while the core is in reset or its clock
        is stopped, and the specification said a start is never lost once "running" has been read.
      - specification wrong

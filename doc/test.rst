@@ -23,8 +23,8 @@ checks a fact, the test is named by its ``+test=`` value.
    * - ``scan_en``
      - in
      - 1
-     - high in scan shift. It selects the scan input of every scan cell and opens every clock
-       gate, those in front of the macros included.
+     - high in scan shift. It selects the scan input of every scan cell, opens every clock gate,
+       those in front of the macros included, and holds every macro's ``ce_in`` and ``we_in`` low.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 16, 16
@@ -136,7 +136,7 @@ selects IDCODE. Every register shifts least significant bit first, in at ``tdi``
      - ``0001``
      - identification
      - 32
-     - ``0x14B56001``
+     - ``0x24B56001``
    * - USER_BIST
      - ``1000``
      - BIST control and status
@@ -156,7 +156,7 @@ selects IDCODE. Every register shifts least significant bit first, in at ``tdi``
      - value
    * - 31:28
      - version
-     - ``0x1``
+     - ``0x2`` (``0x1`` up to release 1.3)
    * - 27:12
      - part number
      - ``0x4B56``
@@ -174,10 +174,14 @@ five TMS ones, and through Pause-IR and Pause-DR.
 USER_BIST register
 ------------------
 
-Capture-DR loads the status below. On Update-DR only bit 23 counts: a 1 starts BIST if the core
-is idle, and a 0 leaves everything as it is. Bit 23 captures 0 and takes ``tdi`` on every Shift-DR
-cycle, so it holds the last bit shifted in, and a scan whose last bit is 0 only reads the status,
-whatever its length. The status can be read any number of times.
+Capture-DR loads the status below. On Update-DR bits 23 to 20 decide: the start code ``1011``
+starts BIST if it is idle (the result is not 1), and any other value leaves everything as it is.
+Every Shift-DR cycle takes ``tdi`` into bit 23 and moves the register one place down, so these are
+the last four bits shifted in, and a 24-bit scan of ``0xB00000`` starts a run. A fill of zeros or
+of ones never forms the code, whatever its length, and neither does Capture-DR straight to
+Exit1-DR, because bits 23 and 22 capture 0. A scan of one to three bits leaves one of those zeros
+in bit 21 or 20, where the code has 1s, so it can't form the code either. The status can be read
+any number of times.
 
 .. list-table:: USER_BIST on Capture-DR
    :header-rows: 1
@@ -237,21 +241,26 @@ Bits 18:2 read 0 unless the result is 3. The protocol flags report the write por
 are cleared only by a core reset. The testbench checks bits 23:22 and the zero failure fields on
 every USER_BIST read of every test.
 
-This holds from release 1.1 on. Release 1.0 started BIST from bit 0 instead, so every scan there had to shift
-exactly 24 bits: a shorter scan, or Capture-DR straight to Exit1-DR, wrote back a captured bit,
-and after a fail that bit was 1 and started a new run. Every release reads the same IDCODE. A
-program that must run on any release starts BIST with ``0x800001`` and reads with 24 zeros.
-A read must shift zeros, because a last bit of 1 starts a run, and the pull-up that the standard
-puts on ``tdi`` makes an undriven pin read 1. Note that SVF repeats the last TDI of a scan of the
-same length, so a read that follows a start must give its zeros explicitly
-(``SDR 24 TDI (000000)``), or it sends the start again.
+Earlier releases took the start from other bits, as the interface specification lists under
+Test access port, Earlier releases. Release 1.0 started on bit 0, so every scan there had to shift
+exactly 24 bits, and releases 1.1 to 1.3 start on a last bit of 1, which includes a read with
+``tdi`` undriven, since the standard puts a pull-up on it. The IDCODE version tells 1.4 apart. A
+program that must run on any release starts BIST with ``0xB00001`` and reads with 24 zeros. Note
+that SVF repeats the last TDI of a scan of the same length, so a read that follows a start must
+give its zeros explicitly (``SDR 24 TDI (000000)``), or it sends the start again.
 
-``bist_read`` plants a failure, starts the run with ``0x800001`` and then reads the status with
-zero scans of 0 (Capture-DR, Exit1-DR, Update-DR), 1, 23, 24, 25 and 40 bits and through Pause-DR,
-after the fail, after a pass and during a run. After each read it checks that no run started and
-that the fields hold. It also checks that a scan with bit 0 alone, and Update-DR under IDCODE and
-BYPASS, start nothing, and ends with a start from bit 23 alone. On the 1.0 netlist it failed at
-the first read after the fail.
+``bist_read`` reads the status with fills of zeros and of ones, 1, 2, 3, 4, 23, 24, 25, 40 and
+100 bits long, with no shift at all (Capture-DR, Exit1-DR, Update-DR) and through Pause-DR, before
+any run, after a failing run and after a pass, and checks that none of them starts a run. Each read's captured bits
+show that the read before it left the fields alone. Between the reads come 24-bit scans of the
+start words of earlier releases (``0x800000``, ``0x000001`` and ``0x800001``), of the start code
+with one bit changed (``0x300000``, ``0xF00000``, ``0x900000`` and ``0xA00000``) and of
+``0x7FFFFF``, every pattern of one to three bits, and Update-DR under IDCODE and BYPASS, none of
+which may start a run either. During a run it reads
+with every length up to 40 bits in zeros and up to 24 in ones, which must all fit into the run,
+and scans ``0x800000`` and ``0xB00001``. The failing run is started with ``0xB00001`` and the last
+run with ``0xB00000``, and each must start exactly one. An RTL that starts on bit 23 alone fails
+at the first fill of ones, before any run.
 
 Macros and addresses
 --------------------
@@ -411,8 +420,11 @@ Resets during a run
    * - ``trst_n`` low before the request has reached the core
      - may be dropped
      - 0, or 1 if the start got through
-   * - start while a run is in progress
+   * - start while a run is in progress, or while a start is pending
      - ignored
+     - 1, then the result
+   * - Test-Logic-Reset by TMS while a start is pending
+     - runs once the core can take it
      - 1, then the result
 
 A run cut short by ``rst_n`` is never restarted, and the rows it had written stay undefined. The
@@ -420,6 +432,21 @@ result registers have no reset, but the TAP shows the failure fields only while 
 done flag is high, and the core reset clears done. ``core_reset`` checks a reset during a run and a
 status capture swept across a reset, ``bist_fault`` repeats the sweep after failing runs, and
 ``tap_reset`` sweeps each reset across the start handshake.
+
+A start is pending from the Update-DR that takes it until the core takes it, which needs ``clk``
+running and ``rst_n`` high. Test-Logic-Reset clears the instruction but not the request, so the
+start runs when the core can take it. ``start_pending`` checks this with the core held in reset,
+once with the run left to finish and once with a second core reset as the run begins, and with
+``clk`` stopped. In each case the TAP goes to Test-Logic-Reset by TMS between the start and the
+run, and status reads before and after it must give 1. The run with ``clk`` stopped follows a
+failing run, and a fault in another macro at another address is in place for it, so its result must
+be that second failure whole. A last case pulses ``trst_n`` after Test-Logic-Reset, which may drop
+the start (in 1.4 it does), and a start then runs as usual. In every test the bench counts the
+runs it sees at the readies, and an assertion fails a second run from one accepted start scan.
+Another fails any status capture whose failure fields are not 0 with a result other than 3. An RTL
+whose acknowledge is cleared by the core reset ran twice in the case with the second reset, and one
+that shows the failure fields during a pending start failed with
+``USER_BIST reads result 1 with failure fields 04e93``.
 
 Example: start, wait and read
 -----------------------------
@@ -450,7 +477,7 @@ while ``tdo_en`` is high. A ``-`` marks a don't-care.
    * - start
      - 29
      - ``10000000000000000000000000110``
-     - ``---000000000000000000000001--``
+     - ``---000000000000000000001101--``
      - ``---000000000000000000000000--``
    * - wait
      - 600
@@ -467,11 +494,12 @@ The reset walks to Test-Logic-Reset and then Run-Test/Idle. The IR scan goes thr
 Select-IR, Capture-IR and four Shift-IR cycles, the last with TMS high to Exit1-IR, then
 Update-IR and back to Run-Test/Idle. Each DR scan goes through Select-DR, Capture-DR and 24
 Shift-DR cycles, the last to Exit1-DR, then Update-DR and Run-Test/Idle. The start scan shifts
-in a 1 as its last bit, which lands in bit 23, and returns the status from before the run (here 0,
-not run). On release 1.0 the start scan's TDI was ``---100000000000000000000000--``, and
-``---100000000000000000000001--`` starts either release. The read shifts in
-zeros and returns 2. An IDCODE read from Run-Test/Idle after reset takes TMS ``100``, 31 zeros and
-``110``, and returns ``10000000000001101010110100101000`` during Shift-DR, which is ``0x14B56001``.
+in ``0xB00000``, whose last four bits, 1, 1, 0, 1, land in bits 20 to 23 as the start code, and
+returns the status from before the run (here 0, not run). Releases 1.1 to 1.3 took
+``---000000000000000000000001--``, and ``---100000000000000000001101--`` starts every release. The
+read shifts in zeros and returns 2. An IDCODE read from Run-Test/Idle after reset takes TMS
+``100``, 31 zeros and ``110``, and returns ``10000000000001101010110100100100`` during Shift-DR,
+which is ``0x24B56001``.
 
 Example: a failure in macro 5
 -----------------------------
@@ -635,25 +663,38 @@ in its chain by its own second stage, and no chain ends on one. Every timing mod
 ``scan_en`` constant, so its delay through the buffer tree is not timed. We change ``scan_en``
 only while the clocks are low and leave a full 10 ns shift period before the next clock edge.
 
-Scan doesn't protect the macros. Their enables come from scan cells, so shift and capture write
-arbitrary words into them, and the 736 capture-register cells behind them
-(``u_store.*.rdata``) load whatever the macros put out. Pattern generation must treat the macro
-outputs as unknown unless it models the macros. Every stored row is lost in scan, which doesn't
-matter to BIST, because BIST writes every word before it reads it.
+In shift the collars hold every macro's ``ce_in`` and ``we_in`` low, so the macro clocks that the
+open gates pass read and write nothing. Capture doesn't protect the macros. Their enables come
+from scan cells, so capture may write arbitrary words into them, and the 736 capture-register
+cells behind them (``u_store.*.rdata``) load whatever the macros put out. Pattern generation must
+treat the macro outputs as unknown unless it models the macros. Stored rows are lost in scan,
+which doesn't matter to BIST, because BIST writes every word before it reads it.
 
 After scan, ``test_mode`` falls while ``trst_n`` is still low, which resets the TAP at once.
 ``rst_n`` then stays low for at least 4 ``clk`` cycles with ``clk`` running, as at power-up,
 because the chains leave the bridge's start request and every core register in an arbitrary
 state.
 
+``scan_quiet`` raises ``test_mode`` and ``scan_en`` for 300 cycles, first while traffic keeps both
+ports busy and then 2,000 cycles into a BIST run. For exactly as long as ``scan_en`` is high it sets
+``shift_check`` in ``tb/kvc_fault_pkg.sv``, and each macro model then fails the run, naming its
+instance, at any clock edge with ``ce_in`` or ``we_in`` high or unknown. ``rst_n`` stays high
+through the shift, unlike in production test, so that the RTL keeps issuing the accesses that the
+collars must hold off. The test then leaves scan as above, holding ``rst_n`` low for 8 cycles, and
+checks the readies at the 5th edge, IDCODE, the status, rows written and read back, and at the end
+a whole BIST run. On a netlist the chains shift zeros during the window, so nothing is judged
+until both resets have acted. With the gate taken out of ``kvc_sram_256x64`` the run stopped in
+the first window with
+``kvc_tb.dut.u_store.u_dense_4.u_macro: clock edge in scan shift with ce_in 1 and we_in 1``.
+
 Mutants the testbench can't catch
 =================================
 
-The sign-off mutant check runs the whole testbench on mutants drawn from the RTL. Three
-survivors of its default draw on the RTL of releases 1.2 and 1.3 (the same three in the runs of
-both speed grades) change nothing that the interface specification defines, so a test that caught them would test the RTL rather than the
-specification. All three stay open, and the check's bars leave room for them. The bench is the
-specification's locked copy for this release, so none of them can be answered by a new test.
+The sign-off mutant check runs the whole testbench on mutants drawn from the RTL. Two survivors
+of its default draw on the RTL of release 1.4 at the 1.0 GHz grade change nothing that the
+interface specification defines, so a test that caught them would test the RTL rather than the
+specification. Both stay open, and the check's bars leave room for them. They are the mutants 12
+and 93 of the 1.2 and 1.3 draws, which the new lines of 1.4 have renumbered.
 
 .. list-table::
    :header-rows: 1
@@ -661,22 +702,14 @@ specification's locked copy for this release, so none of them can be answered by
    * - mutant
      - change
      - why no port shows it
-   * - 12
+   * - 13
      - ``kvc_read_egress.sv`` line 67: ``spare_valid || arrive`` stuck at 1, so ``main_load``
        is ``drain`` alone
      - The output register also loads in cycles that bring no beat, and each of those cycles
        leaves ``rd_valid`` low. Only ``rd_data`` and ``rd_beat`` change, and only while
        ``rd_valid`` is low, where the interface leaves them free. The real RTL changes them there
        too, around a core reset. Every delivered beat is unchanged.
-   * - 91
-     - ``kvc_sram_256x64.sv`` line 113: the collar's ``check_1`` is set, not cleared, by the
-       core reset (in ``u_dense_3``)
-     - The collar then makes one compare two cycles after a core reset, and may raise
-       ``bist_fail`` once, while no BIST run is going. The controller clears its first-failure
-       record when a run is launched, and the TAP shows the failure fields only with result 3,
-       so no run's result changes. The same ``check_1`` opens the collar's expected-word gate,
-       which then loads once more, to no effect.
-   * - 93
+   * - 94
      - ``kvc_mbist.sv`` line 254: ``result_background`` loads in every cycle but LOAD, instead of
        in LOAD alone (mutant 92 of the 1.1 draw)
      - The register then follows the first failure's background one cycle late. It differs from
@@ -684,16 +717,29 @@ specification's locked copy for this release, so none of them can be answered by
        shows the failure fields only while its synchronized done flag is high, so every capture
        reads the same value.
 
-We checked mutants 12 and 93 in simulation on release 1.0's RTL, with each applied by hand and
-probes on the internal signals. Over all twelve runs the mutated ``result_background`` differs
-from the real one in 21,998 cycles, none of them while the TAP's synchronized done flag is high.
-The mutated read port changes ``rd_data`` or ``rd_beat`` in 15,230 cycles with ``rd_valid`` low,
-against 70 for the real RTL, and every run passes. Mutant 91 is argued from the RTL above and was
-not simulated by hand. In the 1.3 draw one mutant falls in the new group maximum of the
-quantizer (mutant 6, ``above_clamp[1]`` inverted), and the ``golden`` run catches it at both
-grades. No mutant of the draw falls in the gate enables of release 1.2 themselves. A gate
-enable forced to 1 would change only power, so the bench can never catch one, and such a mutant
-would stand here with that reason.
+We checked these two in simulation on release 1.0's RTL, with each applied by hand and probes
+on the internal signals. Over all twelve runs the mutated ``result_background`` differs from the
+real one in 21,998 cycles, none of them while the TAP's synchronized done flag is high. The
+mutated read port changes ``rd_data`` or ``rd_beat`` in 15,230 cycles with ``rd_valid`` low,
+against 70 for the real RTL, and every run passes.
+
+The third survivor of 1.2 and 1.3, the collar's ``check_1`` set rather than cleared by the core
+reset (now mutant 92, ``kvc_sram_256x64.sv`` line 121, in ``u_dense_3``), was thought to change
+nothing, because the controller clears its first-failure record when a run is launched. A start
+that waits out a core reset is launched in the first cycle after it, though, and the stray
+compare two cycles after the reset then lands inside the run. ``start_pending`` catches it with
+``start pending in a core reset: BIST result 3, expected 2``.
+
+Five mutants of the 1.4 draw fall in the lines that changed, and all five are caught. Mutant 7
+holds bit 23 of the TAP's shift register at 1, so the start code can't form, and mutant 12 keeps
+the bridge's acknowledge in its reset branch, so a start repeats. Mutants 10, 25 and 90 change a
+collar's ``pin_ce`` or ``pin_we`` so that its macro loses its accesses in function, and the first
+rows read back show it.
+In the 1.3 draw one mutant falls in the new group maximum of the quantizer (mutant 6,
+``above_clamp[1]`` inverted), and the ``golden`` run catches it at both grades. No mutant of the
+draw falls in the gate enables of release 1.2 themselves. A gate enable forced to 1 would change
+only power, so the bench can never catch one, and such a mutant would stand here with that
+reason.
 
 Faults planted in the project's own checks
 ==========================================

@@ -14,7 +14,7 @@ module kvc_tap_example_tb;
   localparam string IR_TDO = "----1010--";
 
   localparam string START_TMS = "10000000000000000000000000110";
-  localparam string START_TDI = "---000000000000000000000001--";
+  localparam string START_TDI = "---000000000000000000001101--";
   localparam string START_TDO = "---000000000000000000000000--";
 
   localparam int    WAIT_CYCLES = 600;
@@ -25,7 +25,7 @@ module kvc_tap_example_tb;
   localparam string READ_FAIL_TDO = "---111010110010010001000000--";
 
   localparam string IDCODE_TMS = "1000000000000000000000000000000000110";
-  localparam string IDCODE_TDO = "---10000000000001101010110100101000--";
+  localparam string IDCODE_TDO = "---10000000000001101010110100100100--";
 
   // Stuck-at bit of the macro 5 example
   localparam string       FAULT_INSTANCE = "u_dense_5";
@@ -214,7 +214,7 @@ module kvc_tap_example_tb;
     pt_in_data = '0;
     kvc_fault_pkg::fault_enable = 1'b0;
 
-    // Release 1.0 started from bit 0, so its start string can be given instead
+    // Another release's start string can be given instead
     if (!$value$plusargs("start_tdi=%s", start_tdi))
       start_tdi = START_TDI;
     $display("start scan TDI %s", start_tdi);
