@@ -56,11 +56,13 @@ $(PNR_RESULTS)/6_final.gds: $(call pnr_stamp,gds)
 # Timing views, one corner a session
 VIEW_CORNERS := slow typical fast
 
-VIEW_INPUTS := $(addprefix $(PNR_RESULTS)/,6_final.def 6_final_views.sdc 6_final.spef) flow/settings.tcl flow/views.tcl
+VIEW_INPUTS := $(addprefix $(PNR_RESULTS)/,6_final.def 6_final_views.sdc 6_final.spef) flow/settings.tcl flow/views.tcl \
+	flow/derate_liberty.py tools/views_timer.tcl
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call stamp_rule,views_$(corner),$(VIEW_INPUTS),$(PNR_THREADS))))
 $(PNR_RESULTS)/kvc_slice_%.lib: $(call pnr_stamp,views_%)
 	@mkdir -p $(PNR_REPORTS) $(PNR_LOGS)
-	RESULTS_DIR=$(PNR_RESULTS) REPORTS_DIR=$(PNR_REPORTS) VIEW_CORNER=$* NUM_CORES=$(PNR_THREADS) \
+	RESULTS_DIR=$(PNR_RESULTS) REPORTS_DIR=$(PNR_REPORTS) VIEW_CORNER=$* VIEW_TIMER_TCL=tools/views_timer.tcl \
+		NUM_CORES=$(PNR_THREADS) \
 		$(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit -log $(PNR_LOGS)/views_$*.log flow/views.tcl
 
 .PHONY: cts route eco finish gds views handoff

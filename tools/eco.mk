@@ -61,13 +61,14 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_STAMPS)/gds.sha256
 	@cat $(ECO_LOGS)/gds.log
 	mv $@.part $@
 
-ECO_VIEW_INPUTS := $(addprefix $(ECO_RESULTS)/,6_final.def 6_final_views.sdc 6_final.spef) flow/settings.tcl flow/views.tcl
+ECO_VIEW_INPUTS := $(addprefix $(ECO_RESULTS)/,6_final.def 6_final_views.sdc 6_final.spef) flow/settings.tcl flow/views.tcl \
+	flow/derate_liberty.py tools/views_timer.tcl
 
 $(ECO_STAMPS)/views_%.sha256: $(ECO_RESULTS)/6_final.def FORCE
 	@scripts/stamp $@ 'views_$* $(PNR_THREADS)' $(ECO_VIEW_INPUTS)
 
 $(ECO_RESULTS)/kvc_slice_%.lib: $(ECO_STAMPS)/views_%.sha256
-	$(ECO_ENV) VIEW_CORNER=$* NUM_CORES=$(PNR_THREADS) \
+	$(ECO_ENV) VIEW_CORNER=$* VIEW_TIMER_TCL=tools/views_timer.tcl NUM_CORES=$(PNR_THREADS) \
 		$(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit -log $(ECO_LOGS)/views_$*.log flow/views.tcl
 
 .PHONY: eco-patch eco-layout eco-finish eco-gds eco-views
