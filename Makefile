@@ -10,6 +10,7 @@ MAKEFLAGS += --no-builtin-rules --no-print-directory
 
 TOP := kvc_slice
 BUILD := build
+ECO_DIR ?= $(BUILD)/eco
 CONFIG := signoff/$(TOP).toml
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 ifeq ($(strip $(RTL_FILES)),)
@@ -232,7 +233,6 @@ $(eval $(call release_rules,1.3,$(RELEASE_1_3_COMMIT),$(RELEASE_1_3_DIR),$(RELEA
 # patches in eco/; the 1.3 files stay as they are, so make still rebuilds 1.3 from them. The
 # patched RTL is synthesized on its own with the flow's constraints, and the ECO stage copies the
 # changed cones from that netlist into the rebuilt 1.3 layout (tools/eco.mk, flow/eco_function.tcl).
-ECO_DIR ?= $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
@@ -397,6 +397,32 @@ project-checks: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_CHAINS) $(ECO_DIR)/design.
 	        XCHECK_DIR=$(PROJECT_CHECK_DIR)/xcheck/final || status=1; \
 	    if [ $$status -ne 0 ]; then echo "project checks: FAIL"; exit 1; fi; echo "project checks: PASS"
 
+# The Liberty views against timing sessions of the routed netlist, on every port at SS, TT and FF
+# and at both grades' periods (scripts/liberty_vs_signoff.py, about an hour). liberty-check-fault
+# shows it refusing the nominal views of release 1.3 (tests/cases/liberty_nominal).
+LIBERTY_CHECK_DIR ?= $(BUILD)/liberty-check
+LIBERTY_CASE := tests/cases/liberty_nominal
+
+.PHONY: liberty-check liberty-check-fault
+
+liberty-check: $(foreach corner,slow typical fast,$(HANDOFF_RESULTS)/$(TOP)_$(corner).lib)
+	@mkdir -p $(LIBERTY_CHECK_DIR)
+	@echo "Liberty against timing sessions of $(HANDOFF_RESULTS), log in $(LIBERTY_CHECK_DIR)/check.log"
+	@python3 scripts/liberty_vs_signoff.py --results $(HANDOFF_RESULTS) --work $(LIBERTY_CHECK_DIR) \
+	    --rst $(LIBERTY_CHECK_DIR)/table.rst > $(LIBERTY_CHECK_DIR)/check.log 2>&1 \
+	    || { tail -n 20 $(LIBERTY_CHECK_DIR)/check.log; exit 1; }
+	@tail -n 1 $(LIBERTY_CHECK_DIR)/check.log
+
+liberty-check-fault:
+	@mkdir -p $(LIBERTY_CHECK_DIR)/fault
+	@cp $(LIBERTY_CASE)/* $(LIBERTY_CHECK_DIR)/fault/
+	@status=0; python3 scripts/liberty_vs_signoff.py --reuse --liberty $(LIBERTY_CHECK_DIR)/fault \
+	    --work $(LIBERTY_CHECK_DIR)/fault --corners slow --grades 1150 > $(LIBERTY_CHECK_DIR)/fault/check.log 2>&1 \
+	    || status=$$?; tail -n 1 $(LIBERTY_CHECK_DIR)/fault/check.log; \
+	    if [ $$status -eq 0 ] || ! grep -q "^liberty_vs_signoff: FAIL" $(LIBERTY_CHECK_DIR)/fault/check.log; then \
+	        echo "Liberty check on the nominal views: not caught"; exit 1; fi; \
+	    echo "Liberty check on the nominal views: caught"
+
 # Hand-off set: the views under the block's own names, the chain description, and views.txt with
 # each file's sha256, the checkout's commit and the sign-off report's verdict
 HANDOFF_RESULTS ?= $(ECO_RESULTS)
@@ -446,6 +472,8 @@ signoff: release-1.3 eco-finish eco-gds eco-views $(ECO_SYNTH_NETLIST) $(ECO_DIR
 	    exit $$status
 	$(SUB_MAKE) leakage-ss
 	$(SUB_MAKE) leakage-ss-fault
+	$(SUB_MAKE) liberty-check
+	$(SUB_MAKE) liberty-check-fault
 	$(SUB_MAKE) handoff-set
 
 clean-ci:

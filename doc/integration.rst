@@ -46,8 +46,8 @@ corner's delays.
      - ``kvc_slice_slow.lib``, ``kvc_slice_typical.lib``, ``kvc_slice_fast.lib``
      - ``make views``
      - SS, TT, FF
-     - SRAM paths at SS and FF use the SRAMs' typical timing, and clock-to-output arcs carry no
-       on-chip-variation derate (see below)
+     - SRAM paths at SS and FF use the SRAMs' typical timing. Every arc carries the block's own
+       on-chip derates, so the chip applies none to them (see below)
    * - netlist, scan stitched
      - simulation and equivalence at the chip level
      - ``kvc_slice.v``
@@ -102,119 +102,240 @@ when the traced order differs from ``chains.json``.
 Liberty against sign-off timing
 -------------------------------
 
-We check the SS Liberty against static timing of the routed netlist itself. The sign-off run keeps
-only each endpoint's slack and its worst paths, so ``scripts/liberty_vs_signoff.py`` runs a timing
-session of its own (``scripts/port_timing.tcl``) on ``6_final.v``, ``6_final.spef`` and the
-functional SDC at SS, with the sign-off conditions: a BUFx4 driving each input, 10 fF on each
-output, the on-chip derates and propagated clocks. It turns each port's worst path into the figure
-the Liberty states, measured from the clock pin (setup and hold at the port, or clock to output),
-and reads the Liberty's tables at the same clock and data slews. The worse of the rising and
-falling transitions is shown on both sides. The sign-off run extracts its own parasitics and picks
-its own reference register for the port budgets, so its slacks are not the session's. The
-figures in the table do not depend on the reference register.
+Every arc of the Liberty views carries the block's own on-chip derates, as the block's sign-off
+timing does. Setup and hold arcs take the early and late derates of ``constraints/kvc_clocks.sdc``
+on their data and clock paths, each output's maximum clock-to-output arc is derated late and its
+minimum arc early, and the clock tree paths likewise. The timer that writes the views derates
+the setup and hold checks (and pulse width and minimum period) itself, but it leaves the
+clock-to-output and clock tree arcs nominal. Written with and without derates, the SS view of the
+1.3 layout has the same clock-to-output and clock tree tables to the last digit. ``flow/views.tcl``
+therefore passes each written view through ``flow/derate_liberty.py``, which scales the delay
+tables of those arcs by the design's early and late derates in ``6_final_views.sdc`` (0.95 and
+1.05). Transition tables keep their values, because a derate scales delays and not slews.
 
-The figures below come from the layout of release 1.3, as the flow builds it for its sign-off
-runs (``runs/008-speed-grade.rst``). The flow times the block, and writes the Liberty views, with
-the 1.15 GHz grade's constraints (``constraints/func_1150.sdc``, 869 ps), so the views' setup and
-hold, and this comparison, are at 869 ps. The arcs themselves do not depend on the period, and
-the views serve the 1.0 GHz grade as they stand. The table is rewritten with::
-
-    python3 scripts/liberty_vs_signoff.py --results build/pnr/results --work build/liberty-check
+Each output has two arcs from its clock edge. The one with ``sdf_cond : "1'b1"`` holds the early
+times and the other the late ones. With the derates unset, the views' own timing session at SS
+(no driving cell, 10 fF on each output) gives these clock-to-output times for a rising output,
+against the two arcs read at the same clock slew and load:
 
 .. list-table::
    :header-rows: 1
 
    * - port
-     - check
-     - clock
+     - max path (ps)
+     - arc without ``sdf_cond`` (ps)
+     - min path (ps)
+     - arc with ``sdf_cond`` (ps)
+   * - ``rd_data[0]``
+     - 601.2
+     - 602.0
+     - 572.8
+     - 572.8
+   * - ``pt_out_data[0]``
+     - 548.1
+     - 549.0
+     - 529.3
+     - 529.3
+   * - ``wr_ready``
+     - 599.0
+     - 599.7
+     - 573.8
+     - 573.7
+   * - ``tdo``
+     - 250.8
+     - 250.9
+     - 243.1
+     - 242.8
+
+The two arcs differ without derates because the cells' pin capacitance ranges load the early
+and late paths differently. The chip's timer takes the later of the two arcs for max and the
+earlier for min. The script refuses a view that it has derated already, derates that differ
+between cells and nets or by edge, and an arc kind whose derating it does not know. It applies
+the design's derates to every output arc. No port's worst path passes through an SRAM, whose own
+derate is 10%, and the comparison below would show one that did.
+
+The views' timer is also set, from the make rule, to time each input of a gate on its own, as the
+sign-off timer does. Its default lets the inputs that carry one signal switch together, which made
+the hold arcs of a few control inputs longer than sign-off's, by up to 7.7 ps (``rd_req_valid`` at
+SS), 14 figures in all beyond the limit below.
+
+Derates at the chip level
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip applies no derate to the block's arcs. The views hold the block's own 5% (10% on the
+SRAM macros), so a chip derate on top would count the block's variation twice: a chip derate of
+5% on the SS view moves the clock-to-output maximum of ``rd_data[0]`` from 632.1 to 663.7 ps.
+The chip's constraints must therefore set the block's cell derates to 1.0 beside their own::
+
+    set_timing_derate -early 1.0 -cell_delay [get_lib_cells */kvc_slice]
+    set_timing_derate -late 1.0 -cell_delay [get_lib_cells */kvc_slice]
+
+and do the same with ``-cell_check`` if the chip derates timing checks. The chip's derates still
+apply to its own wires and cells, up to the slice's ``clk`` and ``tck`` pins and from its outputs.
+A chip that needs more variation inside the slice than 5% needs views written with it, because
+the views cannot be rescaled from outside. Note that the slice's clock tree is inside its arcs,
+late in clock to output and early in setup, so the chip's reconvergence pessimism removal gets no
+credit for the part of that tree which a path from a slice back to the same slice shares.
+
+Comparison with sign-off timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We check the views against static timing of the routed netlist itself. The sign-off run keeps
+only each endpoint's slack and its worst paths, so ``scripts/liberty_vs_signoff.py`` runs timing
+sessions of its own in OpenROAD (``scripts/port_timing.tcl``), one for each corner and grade, each
+with only its corner's libraries loaded. A session reads ``6_final.v``, ``6_final.spef`` and the
+grade's functional constraints (``constraints/func.sdc`` at 1000 ps, ``constraints/func_1150.sdc``
+at 869 ps) as the flow reads them once the tree is built, with the sign-off conditions: a BUFx4 of
+the corner's library driving each input, 10 fF on each output, the on-chip derates and propagated
+clocks. It reports the worst maximum and minimum paths through every port, for a rising and a
+falling transition at the port.
+
+The script turns each path into the figure that the Liberty states, measured from the clock pin:
+setup and hold at the port (without clock uncertainty and reconvergence credit), or clock to
+output. It reads the view's tables as the chip's timer does, at the path's clock and data slews,
+with the port's load plus the view pin's own capacitance on an output, and with the later of the
+two clock-to-output arcs for max and the earlier for min. Each session gives 10,364 figures. The
+script fails with ``FAIL`` and exit code 1 when any figure differs by more than 3 ps, and also on
+a missing file, a report line that it cannot read, a port that one side times and the other does
+not, and a session that fails or runs for more than an hour. ``tests/cases/liberty_nominal`` is
+a case that must fail.
+
+Some ports are not compared:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - reason
+   * - ``clk``, ``tck``
+     - clocks
+   * - ``scan_en``, ``test_mode``, ``scan_out[15:0]``
+     - timed on neither side in func (case analysis, and no path to the scan outputs)
+   * - ``rst_n``, ``trst_n``, ``scan_in[15:0]``
+     - bounded in the block only by a ``set_max_delay -ignore_clock_latency`` of one core period,
+       which no Liberty arc can carry
+
+The views give the last group a plain setup arc to the first register. These inputs are
+asynchronous or held still, so the chip keeps its own bound on them rather than timing them by
+these arcs.
+
+The figures below come from the release 1.3 layout as the flow rebuilt it
+(``build/pnr/results``), with its views written again by the current flow, because the 1.4 layout
+is not ready yet. Each row gives the figure of its group that differs most. At every corner both
+grades gave the same figure, since the arcs do not depend on the period. The table is rewritten
+with::
+
+    python3 scripts/liberty_vs_signoff.py --results build/pnr/results --work build/liberty-check \
+        --rst build/liberty-check/table.rst
+
+The six sessions take about an hour on four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - corner and period
+     - worst figure
      - Liberty (ps)
      - timing session (ps)
      - difference (ps)
-   * - ``wr_data[0]``
-     - setup
-     - ``clk``
-     - -22.4
-     - -21.1
-     - +1.3
-   * - ``wr_data[0]``
-     - hold
-     - ``clk``
-     - 159.9
-     - 158.0
-     - -1.9
-   * - ``rd_data[0]``
-     - clock to output, max
-     - ``clk``
-     - 607.6
-     - 638.1
-     - +30.5
-   * - ``rd_data[0]``
-     - clock to output, min
-     - ``clk``
-     - 555.4
-     - 528.5
-     - -26.9
-   * - ``pt_in_data[0]``
-     - setup
-     - ``clk``
-     - -113.6
-     - -112.8
-     - +0.8
-   * - ``pt_in_data[0]``
-     - hold
-     - ``clk``
-     - 215.3
-     - 214.0
-     - -1.3
-   * - ``pt_out_data[0]``
-     - clock to output, max
-     - ``clk``
-     - 549.3
-     - 582.2
-     - +32.9
-   * - ``pt_out_data[0]``
-     - clock to output, min
-     - ``clk``
-     - 520.6
-     - 499.4
-     - -21.2
-   * - ``tms``
-     - setup
-     - ``tck``
-     - 214.4
-     - 214.6
-     - +0.2
-   * - ``tms``
-     - hold
-     - ``tck``
-     - -18.0
-     - -18.9
-     - -0.8
-   * - ``tdo``
-     - clock to output, max (falling edge)
-     - ``tck``
-     - 254.7
-     - 269.3
-     - +14.6
-   * - ``tdo``
-     - clock to output, min (falling edge)
-     - ``tck``
-     - 232.3
-     - 222.2
-     - -10.1
+   * - write port (1036)
+     - SS, 869 and 1000 ps
+     - ``wr_ready`` clock to output, max, rise
+     - 638.0
+     - 635.6
+     - -2.5
+   * - read port (1037)
+     - SS, 869 and 1000 ps
+     - ``rd_req_ready`` clock to output, max, fall
+     - 590.5
+     - 587.9
+     - -2.7
+   * - pass-through in (257)
+     - SS, 869 and 1000 ps
+     - ``pt_in_data[190]`` hold, fall
+     - 199.7
+     - 198.0
+     - -1.7
+   * - pass-through out (257)
+     - SS, 869 and 1000 ps
+     - ``pt_out_data[214]`` clock to output, max, fall
+     - 593.7
+     - 591.0
+     - -2.7
+   * - TAP (4)
+     - SS, 869 and 1000 ps
+     - ``tdo_en`` clock to output, max (falling edge), fall
+     - 247.8
+     - 246.9
+     - -1.0
+   * - write port (1036)
+     - TT, 869 and 1000 ps
+     - ``wr_ready`` clock to output, max, fall
+     - 446.1
+     - 443.7
+     - -2.4
+   * - read port (1037)
+     - TT, 869 and 1000 ps
+     - ``rd_data[702]`` clock to output, max, fall
+     - 464.7
+     - 462.3
+     - -2.4
+   * - pass-through in (257)
+     - TT, 869 and 1000 ps
+     - ``pt_in_data[149]`` hold, rise
+     - 171.5
+     - 169.7
+     - -1.8
+   * - pass-through out (257)
+     - TT, 869 and 1000 ps
+     - ``pt_out_data[102]`` clock to output, max, rise
+     - 426.5
+     - 424.0
+     - -2.5
+   * - TAP (4)
+     - TT, 869 and 1000 ps
+     - ``tdi`` setup, rise
+     - 59.9
+     - 61.1
+     - +1.2
+   * - write port (1036)
+     - FF, 869 and 1000 ps
+     - ``wr_ready`` clock to output, max, fall
+     - 348.7
+     - 346.4
+     - -2.3
+   * - read port (1037)
+     - FF, 869 and 1000 ps
+     - ``rd_data[706]`` clock to output, max, fall
+     - 336.4
+     - 334.0
+     - -2.4
+   * - pass-through in (257)
+     - FF, 869 and 1000 ps
+     - ``pt_in_data[1]`` hold, rise
+     - 145.4
+     - 143.6
+     - -1.8
+   * - pass-through out (257)
+     - FF, 869 and 1000 ps
+     - ``pt_out_data[27]`` clock to output, max, fall
+     - 309.0
+     - 306.5
+     - -2.4
+   * - TAP (4)
+     - FF, 869 and 1000 ps
+     - ``tdo`` clock to output, max (falling edge), fall
+     - 127.4
+     - 126.5
+     - -1.0
 
-Setup and hold agree within 2 ps. We have not traced the few picoseconds left, which are of the
-size that reading the Liberty's tables linearly between their index points gives. The negative
-setup and large hold on the core inputs are expected, because an input reaches its register
-through a few gates while the clock takes about 390 ps to reach the registers at SS.
-
-The clock-to-output figures differ by about 5%, because the Liberty's output arcs are nominal
-while its setup and hold already include the derates of ``constraints/kvc_clocks.sdc``. The
-session stretches the maximum by 1.05 and shrinks the minimum by 0.95. With the derates taken out
-of the session (tried on the layout before this one), every output agreed with the Liberty within
-2.5 ps and the inputs moved 10 to 28 ps away from it. The chip's timing must therefore derate
-the block's cell delays as it derates any other cell. Without that derate the block's outputs
-would appear up to 33 ps early for setup and 27 ps late for hold at SS.
+Every figure agrees within 2.7 ps. Each kind of figure leans one way at every corner: setup by
++1.2 ps on average, hold by -1.7 ps and clock to output by -1.0 to -2.4 ps, as if the views' timer
+placed the clock 1 to 2 ps later behind the clock port than the session does. That and reading
+the tables linearly between their index points make up what is left. The negative setup and large
+hold on the core inputs are expected, because an input reaches its register through a few gates
+while the clock takes about 390 ps to reach the registers at SS.
 
 Clocks, resets and modes
 ========================

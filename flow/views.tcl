@@ -38,8 +38,20 @@ read_def $::env(RESULTS_DIR)/6_final.def
 read_sdc $::env(RESULTS_DIR)/6_final_views.sdc
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
+# Settings of the timer's own that bring its delays in line with sign-off's, given by the make rule
+if {[info exists ::env(VIEW_TIMER_TCL)]} {
+    source $::env(VIEW_TIMER_TCL)
+}
+
+# The timer derates the model's setup and hold checks but leaves its clock-to-output and clock tree
+# arcs nominal, so derate_liberty.py scales those by the SDC's early and late derates. The chip
+# then applies no derate of its own to the model.
 set name $::env(DESIGN_NAME)_$corner
-write_timing_model -library_name $name $::env(RESULTS_DIR)/$name.lib
+set written $::env(REPORTS_DIR)/view_${corner}_written.lib
+write_timing_model -library_name $name $written
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+puts [exec $python $flow_dir/derate_liberty.py --sdc $::env(RESULTS_DIR)/6_final_views.sdc \
+    $written $::env(RESULTS_DIR)/$name.lib]
 
 # Slew at the registers' clock pins, which the specification bounds at the typical corner
 set slew 0.0

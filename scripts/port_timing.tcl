@@ -1,6 +1,6 @@
-# Worst paths through some ports of the routed kvc_slice at one corner, for scripts/liberty_vs_signoff.py
+# Worst paths through every port of the routed kvc_slice at one corner, for scripts/liberty_vs_signoff.py
 
-foreach name {RESULTS_DIR PORT_CORNER PORT_MODE PORT_LIST PORT_REPORT} {
+foreach name {RESULTS_DIR PORT_CORNER PORT_SDC PORT_REPORT} {
     if {![info exists ::env($name)]} {
         error "port_timing: $name is not set"
     }
@@ -10,7 +10,7 @@ set tag [dict get {slow SS typical TT fast FF} $::env(PORT_CORNER)]
 set platform $::env(FLOW_HOME)/platforms/asap7
 suppress_message STA 1212
 
-# Libraries, as flow/views.tcl reads them
+# Libraries of this corner alone, as flow/views.tcl reads them
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
@@ -33,28 +33,49 @@ foreach sram $sram_masters {
 read_verilog $results/6_final.v
 link_design kvc_slice
 set_cmd_units -time ps -capacitance fF
-read_sdc $results/6_final_$::env(PORT_MODE).sdc
 read_spef $results/6_final.spef
 
-# One report per port, delay and transition at the port
-set report [open $::env(PORT_REPORT) w]
-foreach port $::env(PORT_LIST) {
+# The grade's own functional constraints, read as the flow reads them once the tree is built, so
+# that the port budgets count from the extracted tree. The driving cell comes from this corner's
+# library, since no other is loaded.
+set ::clock_tree_built 1
+read_sdc $::env(PORT_SDC)
+set_propagated_clock [all_clocks]
+
+# Every port, then one report per port and transition at the port. The clocks' lack of a common
+# period is warned of on every crossing path, which the report has no room for.
+suppress_message STA 1010
+set report [open $::env(PORT_REPORT).part w]
+puts $report "# kvc_slice $::env(PORT_CORNER) [file tail $::env(PORT_SDC)]"
+foreach clock [all_clocks] {
+    set sources [lmap source [get_property $clock sources] {get_full_name $source}]
+    puts $report "clock [get_name $clock] [get_property $clock period] $sources"
+}
+set ports [lsort -dictionary [lmap object [concat [all_inputs] [all_outputs]] {get_full_name $object}]]
+foreach port $ports {
     set object [get_ports $port]
     set direction [get_property $object direction]
-    foreach delay {max min} {
-        foreach transition {rise fall} {
-            if {$direction eq "input"} {
-                set through [list -${transition}_from $object]
-            } else {
-                set through [list -${transition}_to $object]
-            }
-            sta::redirect_string_begin
-            report_checks {*}$through -path_delay $delay -format full_clock_expanded -fields {slew} -digits 3
-            set text [sta::redirect_string_end]
-            puts $report "== $port $direction $delay $transition"
-            puts $report $text
+    set load [expr {([sta::port_ext_pin_cap $object max] + [sta::port_ext_wire_cap $object max]) * 1e15}]
+    puts $report [format "port %s %s %.4f" $port $direction $load]
+}
+foreach port $ports {
+    set object [get_ports $port]
+    set direction [get_property $object direction]
+    foreach transition {rise fall} {
+        if {$direction eq "input"} {
+            set through [list -${transition}_from $object]
+        } else {
+            set through [list -${transition}_to $object]
         }
+        sta::redirect_string_begin
+        report_checks {*}$through -path_delay min_max -format full_clock_expanded -fields {slew} -digits 3 \
+            -no_line_splits
+        set text [sta::redirect_string_end]
+        puts $report "== $port $direction $transition"
+        puts $report [string trim $text]
     }
 }
+puts $report "# end of [llength $ports] ports"
 close $report
-puts "port_timing: [llength $::env(PORT_LIST)] ports in $::env(PORT_REPORT)"
+file rename -force $::env(PORT_REPORT).part $::env(PORT_REPORT)
+puts "port_timing: [llength $ports] ports in $::env(PORT_REPORT)"
