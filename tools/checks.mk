@@ -113,3 +113,8 @@ budget_wall_s: 1200
 report_json: 'report.json'
 log_file: 'equiv.log'
 endef
+
+# Power in scan shift at TT of a routed netlist on a VCD of the shift simulation:
+# $(call shift_power_command,NETLIST,SPEF,VCD,SDC,REPORT_DIR)
+shift_power_command = SHIFT_POWER_NETLIST=$(1) SHIFT_POWER_SPEF=$(2) SHIFT_POWER_VCD=$(3) SHIFT_POWER_SDC=$(4) \
+    SHIFT_POWER_REPORT=$(5)/shift_power.rpt $(LAYPNR) -threads $(TOOL_THREADS) -no_splash -exit scripts/shift_power.tcl
