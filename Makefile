@@ -401,14 +401,15 @@ project-checks: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_CHAINS) $(ECO_DIR)/design.
 # and at both grades' periods (scripts/liberty_vs_signoff.py, about an hour). liberty-check-fault
 # shows it refusing the nominal views of release 1.3 (tests/cases/liberty_nominal).
 LIBERTY_CHECK_DIR ?= $(BUILD)/liberty-check
+LIBERTY_RESULTS ?= $(ECO_RESULTS)
 LIBERTY_CASE := tests/cases/liberty_nominal
 
 .PHONY: liberty-check liberty-check-fault
 
-liberty-check: $(foreach corner,slow typical fast,$(HANDOFF_RESULTS)/$(TOP)_$(corner).lib)
+liberty-check: $(foreach corner,slow typical fast,$(LIBERTY_RESULTS)/$(TOP)_$(corner).lib)
 	@mkdir -p $(LIBERTY_CHECK_DIR)
-	@echo "Liberty against timing sessions of $(HANDOFF_RESULTS), log in $(LIBERTY_CHECK_DIR)/check.log"
-	@python3 scripts/liberty_vs_signoff.py --results $(HANDOFF_RESULTS) --work $(LIBERTY_CHECK_DIR) \
+	@echo "Liberty against timing sessions of $(LIBERTY_RESULTS), log in $(LIBERTY_CHECK_DIR)/check.log"
+	@python3 scripts/liberty_vs_signoff.py --results $(LIBERTY_RESULTS) --work $(LIBERTY_CHECK_DIR) \
 	    --rst $(LIBERTY_CHECK_DIR)/table.rst > $(LIBERTY_CHECK_DIR)/check.log 2>&1 \
 	    || { tail -n 20 $(LIBERTY_CHECK_DIR)/check.log; exit 1; }
 	@tail -n 1 $(LIBERTY_CHECK_DIR)/check.log
@@ -422,6 +423,72 @@ liberty-check-fault:
 	    if [ $$status -eq 0 ] || ! grep -q "^liberty_vs_signoff: FAIL" $(LIBERTY_CHECK_DIR)/fault/check.log; then \
 	        echo "Liberty check on the nominal views: not caught"; exit 1; fi; \
 	    echo "Liberty check on the nominal views: caught"
+
+# Worst setup at SS and hold at FF through the cells that the release 1.4 ECO added, at both
+# grades, on the parasitics of each grade's sign-off run (scripts/eco_paths.tcl)
+ECO_PATHS_DIR ?= $(BUILD)/eco-paths
+
+.PHONY: eco-paths
+
+eco-paths: $(FINAL_DEF)
+	@mkdir -p $(ECO_PATHS_DIR)
+	@for grade in 1000 1150; do for corner in SS FF; do \
+	    if [ $$grade = 1000 ]; then run=$(TOP)-1.4; sdc=constraints/func.sdc; \
+	    else run=$(TOP)_1150-1.4; sdc=constraints/func_1150.sdc; fi; \
+	    ECO_PATHS_DEF=$(FINAL_DEF) ECO_PATHS_SPEF=$(BUILD)/signoff/$$run/parasitics/$$corner.spef ECO_PATHS_SDC=$$sdc \
+	        ECO_PATHS_CORNER=$$corner ECO_PATHS_OUT=$(ECO_PATHS_DIR)/$${grade}_$$corner.txt \
+	        $(OPENROAD) -threads $(TOOL_THREADS) -no_splash -exit scripts/eco_paths.tcl \
+	        > $(ECO_PATHS_DIR)/$${grade}_$$corner.log 2>&1 || { tail -n 5 $(ECO_PATHS_DIR)/$${grade}_$$corner.log; exit 1; }; \
+	    sed "s/^eco_paths: /eco_paths: $$grade MHz /" $(ECO_PATHS_DIR)/$${grade}_$$corner.log | grep "^eco_paths: "; \
+	done; done
+
+# Power in scan shift at TT, on the pin activity of the shift simulation's last 400 cycles:
+# make shift-power SHIFT_POWER_NETLIST=NETLIST SHIFT_POWER_DIR=DIR, with chains.json and the SPEF
+# beside the netlist. A netlist whose macros are accessed in shift (release 1.3) is measured all
+# the same, with the simulation's FAIL line shown, but one whose chains don't shift is refused.
+SHIFT_POWER_NETLIST ?= $(FINAL_NETLIST)
+SHIFT_POWER_DIR ?= $(BUILD)/shift-power
+SHIFT_POWER_CHAINS ?= $(dir $(SHIFT_POWER_NETLIST))chains.json
+SHIFT_POWER_SPEF ?= $(basename $(SHIFT_POWER_NETLIST)).spef
+SHIFT_POWER_SDC := constraints/shift.sdc
+SHIFT_POWER_CYCLES := 400
+SHIFT_POWER_VCD = $(SHIFT_POWER_DIR)/shift.vcd
+
+.PHONY: shift-power
+
+shift-power: $(SHIFT_POWER_NETLIST) $(SHIFT_POWER_CHAINS) $(SHIFT_POWER_SPEF)
+	@mkdir -p $(SHIFT_POWER_DIR)
+	@echo "shift simulation of $(SHIFT_POWER_NETLIST), log in $(SHIFT_POWER_DIR)/shift_sim.log"
+	@python3 scripts/scan_shift_sim.py --netlist $(SHIFT_POWER_NETLIST) --chains $(SHIFT_POWER_CHAINS) \
+	    --work $(SHIFT_POWER_DIR)/sim --vcd $(SHIFT_POWER_VCD) --vcd-cycles $(SHIFT_POWER_CYCLES) \
+	    > $(SHIFT_POWER_DIR)/shift_sim.log 2>&1 || true; \
+	    grep -E "^(PASS|FAIL|activity:)" $(SHIFT_POWER_DIR)/shift_sim.log || tail -n 20 $(SHIFT_POWER_DIR)/shift_sim.log; \
+	    grep -q "^activity:" $(SHIFT_POWER_DIR)/shift_sim.log || { echo "shift_power: FAIL no activity"; exit 1; }; \
+	    if grep "^FAIL" $(SHIFT_POWER_DIR)/shift_sim.log | grep -qv "^FAIL scan shift: macro .* has ce_in or we_in not low"; then \
+	        echo "shift_power: FAIL the shift simulation failed on more than macro accesses"; exit 1; fi
+	@echo "shift power of $(SHIFT_POWER_NETLIST), log in $(SHIFT_POWER_DIR)/shift_power.log"
+	@status=0; $(call shift_power_command,$(SHIFT_POWER_NETLIST),$(SHIFT_POWER_SPEF),$(SHIFT_POWER_VCD),$(SHIFT_POWER_SDC),$(SHIFT_POWER_DIR)) \
+	    > $(SHIFT_POWER_DIR)/shift_power.log 2>&1 || status=$$?; \
+	    grep -E "^shift_power:" $(SHIFT_POWER_DIR)/shift_power.log || tail -n 20 $(SHIFT_POWER_DIR)/shift_power.log; \
+	    if [ $$status -eq 0 ] && ! grep -q "^shift_power: PASS" $(SHIFT_POWER_DIR)/shift_power.log; then \
+	        echo "shift_power: FAIL no PASS line"; exit 1; fi; exit $$status
+
+# The quiet-macro check of the shift simulation, shown failing on a copy of the final netlist in
+# which one macro's ce_in comes from a scan cell again, as in release 1.3
+SCAN_QUIET_FAULT_DIR ?= $(BUILD)/scan-quiet-fault
+
+.PHONY: scan-quiet-fault
+
+scan-quiet-fault: $(FINAL_NETLIST) $(FINAL_CHAINS)
+	@mkdir -p $(SCAN_QUIET_FAULT_DIR)
+	@cp $(FINAL_NETLIST) $(SCAN_QUIET_FAULT_DIR)/6_final.v
+	@python3 tests/cases/faults/macro_enable_in_shift.py $(SCAN_QUIET_FAULT_DIR)/6_final.v $(FINAL_CHAINS)
+	@status=0; python3 scripts/scan_shift_sim.py --netlist $(SCAN_QUIET_FAULT_DIR)/6_final.v --chains $(FINAL_CHAINS) \
+	    --work $(SCAN_QUIET_FAULT_DIR)/sim > $(SCAN_QUIET_FAULT_DIR)/check.log 2>&1 || status=$$?; \
+	    grep "^FAIL" $(SCAN_QUIET_FAULT_DIR)/check.log || true; \
+	    if [ $$status -eq 0 ] || ! grep -q "^FAIL scan shift: macro .* has ce_in or we_in not low" $(SCAN_QUIET_FAULT_DIR)/check.log; then \
+	        echo "quiet-macro check on an enabled macro: not caught"; exit 1; fi; \
+	    echo "quiet-macro check on an enabled macro: caught"
 
 # Hand-off set: the views under the block's own names, the chain description, and views.txt with
 # each file's sha256, the checkout's commit and the sign-off report's verdict
@@ -474,6 +541,10 @@ signoff: release-1.3 eco-finish eco-gds eco-views $(ECO_SYNTH_NETLIST) $(ECO_DIR
 	$(SUB_MAKE) leakage-ss-fault
 	$(SUB_MAKE) liberty-check
 	$(SUB_MAKE) liberty-check-fault
+	$(SUB_MAKE) scan-quiet-fault
+	$(SUB_MAKE) shift-power
+	$(SUB_MAKE) shift-power SHIFT_POWER_NETLIST=$(ECO_START_NETLIST) SHIFT_POWER_DIR=$(BUILD)/shift-power-1.3
+	$(SUB_MAKE) eco-paths
 	$(SUB_MAKE) handoff-set
 
 clean-ci:

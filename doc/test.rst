@@ -595,7 +595,7 @@ synchronizer first stages, and its inversions counted at QN (``load_inverted`` a
 ``scripts/scan_shift_sim.py`` flushes every chain and shifts one pattern through it in
 simulation. On the current final netlist they report
 ``16760 scan cells, chains of 1047 to 1048 (0.10% spread)`` and
-``PASS scan shift: 16 chains, 3152 cycles``, and the description script reports
+``PASS scan shift: 16 chains, 3152 cycles, 11 macros quiet``, and the description script reports
 ``16 chains, 16760 scan cells, 66 lockups``. The first two run in ``make project-checks``.
 
 Shift

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Scan shift simulation of a stitched netlist: a flush and one pattern through every chain."""
+"""Scan shift simulation of a stitched netlist: a flush and one pattern through every chain, with
+the SRAM macros checked for accesses in shift."""
 
 import argparse
 import glob
@@ -13,7 +14,7 @@ import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_chains import Failure, Netlist, read_lef  # noqa: E402
+from check_chains import Failure, Netlist, canonical, read_lef  # noqa: E402
 
 # Integrated clock gate: Yosys's Liberty reader leaves it out
 CLOCK_GATE = """module {name} (GCLK, ENA, SE, CLK);
@@ -23,6 +24,21 @@ CLOCK_GATE = """module {name} (GCLK, ENA, SE, CLK);
   always @* if (!CLK) open = ENA | SE;
   assign GCLK = CLK & open;
 endmodule
+"""
+
+# Quiet macros in shift. The flops that drive ce_in and we_in change on the same clock edge as the
+# macro, so the enables are taken as they stood before the edge ($sampled).
+MACRO_CHECK = """  int shift_edges = 0;
+  int accesses = 0;
+  int first_access = 0;
+  always @(posedge clk)
+    if (scan_shift_tb.scan_enable === 1'b1) begin
+      shift_edges++;
+      if ($sampled(ce_in) !== 1'b0 || $sampled(we_in) !== 1'b0) begin
+        if (accesses == 0) first_access = scan_shift_tb.cycle + 1;
+        accesses++;
+      end
+    end
 """
 
 
@@ -53,8 +69,8 @@ def read_lef_pins(paths):
     return cells
 
 
-def stub(name, lef):
-    """A macro's or a physical cell's module: outputs held at 0."""
+def stub(name, lef, check=False):
+    """A macro's or a physical cell's module: outputs held at 0, and for a macro the shift check."""
     buses = {}
     for pin, info in lef["pins"].items():
         if info["use"] in ("POWER", "GROUND"):
@@ -73,6 +89,11 @@ def stub(name, lef):
         lines.append(f"  {direction} {width}{base};")
         if direction == "output":
             lines.append(f"  assign {base} = '0;")
+    if check:
+        missing = [pin for pin in ("clk", "ce_in", "we_in") if buses.get(pin, {}).get("direction") != "INPUT"]
+        if missing:
+            raise Failure(f"macro {name} has no input pin {', '.join(missing)}")
+        lines.append(MACRO_CHECK.rstrip("\n"))
     return f"module {name} ({', '.join(ports)});\n" + "\n".join(lines) + "\nendmodule\n"
 
 
@@ -100,25 +121,126 @@ def bits(values, width):
     return f"{width}'h{number:x}"
 
 
-def testbench(top, ports, chains, seed):
+def vcd_code(number):
+    code = ""
+    while True:
+        code = chr(33 + number % 94) + code
+        number //= 94
+        if number == 0:
+            return code
+
+
+def pin_activity(source, target, netlist):
+    """Write the simulator's VCD of the netlist's nets again as one of the cells' pins."""
+    scope = []
+    nets = {}
+    vectors = {}
+    used = set()
+    timescale = None
+    with open(source) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "$enddefinitions":
+                break
+            if words[0] == "$timescale":
+                timescale = " ".join(words[1:-1])
+            elif words[0] == "$scope":
+                scope.append(words[2])
+            elif words[0] == "$upscope":
+                scope.pop()
+            elif words[0] == "$var":
+                used.add(words[3])
+                if scope != ["scan_shift_tb", "dut"]:
+                    continue
+                width, code, name = int(words[2]), words[3], canonical(words[4])
+                if width == 1:
+                    nets[name] = code
+                else:
+                    high, low = (int(value) for value in re.fullmatch(r"\[(\d+):(\d+)\]", words[5]).groups())
+                    step = -1 if high >= low else 1
+                    vectors.setdefault(code, []).append([f"{name}[{bit}]" for bit in range(high, low + step, step)])
+        else:
+            raise Failure(f"{source} has no $enddefinitions")
+        if timescale != "1ps":
+            raise Failure(f"{source} has a time unit of {timescale}, not 1ps")
+
+        # Vectors (the ports) are split into bits, so that each bit can stand for the pins it drives.
+        # Constant ports can share one code.
+        number = 0
+        bit_codes = {}
+        for code, names in vectors.items():
+            codes = []
+            for _ in names[0]:
+                while vcd_code(number) in used:
+                    number += 1
+                codes.append(vcd_code(number))
+                number += 1
+            for bit_names in names:
+                nets.update(zip(bit_names, codes))
+            bit_codes[code] = codes
+        resolved = {}
+        for name, code in nets.items():
+            resolved.setdefault(netlist.net(name), code)
+
+        declared = set(nets.values())
+        pins = 0
+        stamps = []
+        with open(target, "w") as out:
+            out.write(f"$timescale {timescale} $end\n$scope module scan_shift_tb $end\n$scope module dut $end\n")
+            for name, code in sorted(nets.items()):
+                out.write(f"$var wire 1 {code} {name} $end\n")
+            for instance, connections in sorted(netlist.pins.items()):
+                lines = [f"$var wire 1 {resolved[net]} {pin} $end\n"
+                         for pin, net in sorted(connections.items()) if net in resolved]
+                if lines:
+                    out.write(f"$scope module {instance} $end\n" + "".join(lines) + "$upscope $end\n")
+                    pins += len(lines)
+            out.write("$upscope $end\n$upscope $end\n$enddefinitions $end\n")
+            for line in handle:
+                if line[0] in "01xzXZ":
+                    if line[1:].strip() in declared:
+                        out.write(line)
+                elif line[0] in "bB":
+                    value, code = line[1:].split()
+                    if code in bit_codes:
+                        codes = bit_codes[code]
+                        value = value.rjust(len(codes), value[0] if value[0] in "xXzZ" else "0")
+                        out.write("".join(f"{bit}{bit_code}\n" for bit, bit_code in zip(value, codes)))
+                elif line[0] == "#":
+                    stamps.append(int(line[1:]))
+                    out.write(line)
+                elif line[0] == "$":
+                    out.write(line)
+    return pins, stamps
+
+
+def testbench(top, ports, chains, seed, macros, activity=None, window=0):
     count = len(chains)
     longest = max(chain["length"] for chain in chains)
     flush = longest + 8
     cycles = flush + 2 * longest + 8
     random.seed(seed)
+    if activity and not 0 < window <= longest:
+        raise Failure(f"the activity window must be 1 to {longest} cycles, not {window}")
 
     lines = ["`timescale 1ns/1ps", "module scan_shift_tb;", f"  localparam int CHAINS = {count};",
              f"  localparam int LONGEST = {longest};", f"  localparam int CYCLES = {cycles};",
-             "  logic clock = 1'b0;", "  logic [CHAINS-1:0] scan_in = '0;", "  wire [CHAINS-1:0] scan_out;",
+             f"  localparam int MACROS = {len(macros)};",
+             "  logic clock = 1'b0;", "  logic scan_enable = 1'b1;",
+             "  logic [CHAINS-1:0] scan_in = '0;", "  wire [CHAINS-1:0] scan_out;",
              "  bit history [CHAINS][CYCLES];", "  int cycle = 0;", "  int errors = 0;",
              "  int length [CHAINS];", "  bit [LONGEST:0] load_inverted [CHAINS];",
              "  bit [LONGEST:0] unload_inverted [CHAINS];", ""]
+    if activity:
+        lines.insert(-1, "  logic activity_window = 1'b0;")
 
     # Shift mode: both clocks in phase, every other input low. The resets stay asserted, since
     # test mode must hold them off the scan cells.
     connections = []
     fixed = {"clk": "clock", "tck": "clock", "rst_n": "1'b0", "trst_n": "1'b0", "test_mode": "1'b1",
-             "scan_en": "1'b1", "scan_in": "scan_in", "scan_out": "scan_out"}
+             "scan_en": "scan_enable", "scan_in": "scan_in", "scan_out": "scan_out"}
     for name, (direction, width) in ports.items():
         if name in fixed:
             connections.append(f".{name}({fixed[name]})")
@@ -176,6 +298,53 @@ def testbench(top, ports, chains, seed):
     lines.append("  endtask")
     lines.append("")
 
+    lines.append("""  int unclocked = 0;
+  int accessed = 0;
+  int all_accesses = 0;
+  string first_unclocked = "";
+  string first_accessed = "";
+  int first_cycle = 0;
+
+  task automatic macro_result(string name, int edges, int accesses, int first);
+    if (accesses == 0)
+      $display("macro %s: %0d clock edges in shift, 0 with ce_in or we_in not low", name, edges);
+    else
+      $display("macro %s: %0d clock edges in shift, %0d with ce_in or we_in not low, the first in cycle %0d",
+               name, edges, accesses, first);
+    if (edges == 0) begin
+      if (unclocked == 0) first_unclocked = name;
+      unclocked++;
+    end
+    if (accesses != 0) begin
+      if (accessed == 0 || first < first_cycle) begin
+        first_accessed = name;
+        first_cycle = first;
+      end
+      accessed++;
+      all_accesses += accesses;
+    end
+  endtask
+""")
+    lines.append("  task automatic check_macros;")
+    for name in macros:
+        reference = f"dut.{escaped(name)}"
+        lines.append(f'    macro_result("{name}", {reference}.shift_edges, {reference}.accesses, '
+                     f'{reference}.first_access);')
+    lines.append("  endtask")
+    lines.append("")
+
+    if activity:
+        start = f"""      if (m == LONGEST - {window}) begin
+        $dumpfile("{activity}");
+        $dumpvars(0, dut);
+        activity_window = 1'b1;
+      end
+"""
+        stop = """    activity_window = 1'b0;
+"""
+    else:
+        start = stop = ""
+
     lines.append(f"""  int loaded;
   logic [CHAINS-1:0] pattern;
   initial begin
@@ -198,7 +367,7 @@ def testbench(top, ports, chains, seed):
     check_cells();
     loaded = cycle;
     for (int m = 0; m < LONGEST; m++) begin
-      for (int c = 0; c < CHAINS; c++) begin
+{start}      for (int c = 0; c < CHAINS; c++) begin
         if (m < length[c]) begin
           automatic int k = length[c] - m;
           if (scan_out[c] !== (history[c][loaded - k] ^ load_inverted[c][k] ^ unload_inverted[c][k])) begin
@@ -210,9 +379,17 @@ def testbench(top, ports, chains, seed):
       for (int c = 0; c < CHAINS; c++) pattern[c] = $urandom_range(1, 0);
       shift(pattern);
     end
-
-    if (errors == 0) $display("PASS scan shift: %0d chains, %0d cycles", CHAINS, cycle);
-    else $display("FAIL scan shift: %0d errors", errors);
+{stop}
+    check_macros();
+    if (errors == 0 && unclocked == 0 && accessed == 0)
+      $display("PASS scan shift: %0d chains, %0d cycles, %0d macros quiet", CHAINS, cycle, MACROS);
+    if (errors != 0) $display("FAIL scan shift: %0d errors", errors);
+    if (unclocked != 0)
+      $display("FAIL scan shift: macro %s saw no clock edge in shift, %0d of %0d macros saw none",
+               first_unclocked, unclocked, MACROS);
+    if (accessed != 0)
+      $display("FAIL scan shift: macro %s has ce_in or we_in not low at its clock edge in cycle %0d, %0d such edges at %0d of %0d macros",
+               first_accessed, first_cycle, all_accesses, accessed, MACROS);
     $finish;
   end
 endmodule""")
@@ -229,6 +406,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for build and run")
+    parser.add_argument("--vcd", help="write the pin activity of the last shift cycles to this VCD file")
+    parser.add_argument("--vcd-cycles", type=int, default=400, help="shift cycles in the VCD window")
     options = parser.parse_args()
 
     for tool in ("yosys", "verilator"):
@@ -283,13 +462,22 @@ def main():
         for cell in sorted(used - modelled):
             if cell.startswith("ICG"):
                 handle.write(CLOCK_GATE.format(name=cell))
-            elif cell in lef and (lef[cell]["block"] or all(
-                    info["use"] in ("POWER", "GROUND") for info in lef[cell]["pins"].values())):
+            elif cell in lef and lef[cell]["block"]:
+                handle.write(stub(cell, lef[cell], check=True))
+            elif cell in lef and all(info["use"] in ("POWER", "GROUND") for info in lef[cell]["pins"].values()):
                 handle.write(stub(cell, lef[cell]))
             else:
                 raise Failure(f"no model for {cell}")
+    macros = sorted(name for name, cell in netlist.cells.items() if lef.get(cell, {}).get("block"))
+    if not macros:
+        raise Failure("the netlist has no SRAM macro")
 
-    text, seed = testbench(netlist.top, port_widths(options.netlist), chains, options.seed)
+    activity = f"{work}/nets.vcd" if options.vcd else None
+    for path in (activity, options.vcd):
+        if path and os.path.exists(path):
+            os.remove(path)
+    text, seed = testbench(netlist.top, port_widths(options.netlist), chains, options.seed, macros,
+                           activity, options.vcd_cycles)
     with open(f"{work}/scan_shift_tb.sv", "w") as handle:
         handle.write(text)
 
@@ -300,6 +488,14 @@ def main():
              "--Mdir", f"{work}/obj", "-o", "scan_shift",
              f"{work}/cells.v", f"{work}/extra_cells.v", os.path.abspath(options.netlist),
              f"{work}/scan_shift_tb.sv"]
+    # Only the netlist's nets are traced, and the trace build is compiled without optimization: with
+    # the cell models traced, or at -O1, the trace code for 70,000 cells took over an hour to compile.
+    if activity:
+        with open(f"{work}/trace.vlt", "w") as handle:
+            handle.write(f'`verilator_config\ntracing_off -file "{work}/cells.v"\n'
+                         f'tracing_off -file "{work}/extra_cells.v"\n')
+        build[build.index("-O1")] = "-O0"
+        build[1:1] = ["--trace", "--trace-underscore", f"{work}/trace.vlt"]
     result = subprocess.run(build, cwd=work, capture_output=True, text=True, timeout=options.timeout)
     if result.returncode != 0:
         print(result.stdout[-3000:], result.stderr[-3000:])
@@ -307,8 +503,28 @@ def main():
     run = subprocess.run([f"{work}/obj/scan_shift", f"+verilator+seed+{seed}"], cwd=work,
                          capture_output=True, text=True, timeout=options.timeout)
     print(run.stdout.strip())
-    if run.returncode != 0 or not re.search(r"^PASS scan shift", run.stdout, flags=re.M) \
-            or re.search(r"^FAIL", run.stdout, flags=re.M):
+    finished = run.returncode == 0 and re.search(r"^(PASS|FAIL) scan shift:", run.stdout, flags=re.M)
+    passed = finished and re.search(r"^PASS scan shift", run.stdout, flags=re.M) \
+        and not re.search(r"^FAIL", run.stdout, flags=re.M)
+    reported = len(re.findall(r"^macro \S+: \d+ clock edges in shift", run.stdout, flags=re.M))
+    if finished and reported != len(macros):
+        print(f"FAIL scan shift: {reported} of the {len(macros)} macros reported")
+        passed = False
+
+    # The activity is kept whatever the verdict, so that a netlist that fails can still be measured
+    if activity and finished:
+        if not os.path.isfile(activity):
+            print(f"FAIL activity: the simulation wrote no {activity}")
+            return 1
+        os.makedirs(os.path.dirname(os.path.abspath(options.vcd)), exist_ok=True)
+        pins, stamps = pin_activity(activity, options.vcd, netlist)
+        # Shift cycles of 10 ns, in picoseconds
+        if not pins or not stamps or stamps[-1] - stamps[0] != options.vcd_cycles * 10000:
+            print(f"FAIL activity: {options.vcd} does not span {options.vcd_cycles} shift cycles on the cells' pins")
+            return 1
+        print(f"activity: {pins} pins over {options.vcd_cycles} shift cycles, {stamps[0] / 1000:.1f} to "
+              f"{stamps[-1] / 1000:.1f} ns, in {options.vcd}")
+    if not passed:
         print(run.stderr[-3000:])
         return 1
     return 0
