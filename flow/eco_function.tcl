@@ -394,8 +394,20 @@ while {[llength [set sides [worse_sides $start_slack]]] && $rounds < $::env(ECO_
 # ECO's aim, or the start's worst setup where that is less, so the passes give back nothing that
 # 1.3 had.
 set floor [tcl::mathfunc::min $::env(ECO_SETUP_TARGET) {*}[lmap {scene slacks} $start_slack {lindex $slacks 0}]]
+# Registers and lockup latches keep their masters, so that the chain description, which names
+# each scan cell's master, stays 1.3's line for line.
+set held_registers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(DFF|SDF|DHL|DLL|ASYNC_)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_registers $inst
+    }
+}
 set recovered [recover_vt SL L $floor]
 set recovered_lvt [recover_vt L R $floor]
+foreach inst $held_registers {
+    $inst setDoNotTouch 0
+}
 
 # Record of the change
 set report [open $::env(REPORTS_DIR)/eco_function_cells.rpt w]
