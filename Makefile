@@ -490,6 +490,16 @@ scan-quiet-fault: $(FINAL_NETLIST) $(FINAL_CHAINS)
 	        echo "quiet-macro check on an enabled macro: not caught"; exit 1; fi; \
 	    echo "quiet-macro check on an enabled macro: caught"
 
+# Pictures of the release 1.4 layout for the README (doc/layout.png) and the run records
+# (runs/layout_routed.png)
+.PHONY: eco-pictures
+
+eco-pictures: $(FINAL_DEF)
+	PICTURE_STYLE=floorplan PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=doc/layout.png PICTURE_WIDTH=1000 \
+	    QT_QPA_PLATFORM=offscreen timeout 600 $(OPENROAD) -no_splash -exit flow/picture.tcl > $(ECO_LOGS)/pictures.log 2>&1
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=runs/layout_routed.png PICTURE_WIDTH=1000 \
+	    QT_QPA_PLATFORM=offscreen timeout 600 $(OPENROAD) -no_splash -exit flow/picture.tcl >> $(ECO_LOGS)/pictures.log 2>&1
+
 # Hand-off set: the views under the block's own names, the chain description, and views.txt with
 # each file's sha256, the checkout's commit and the sign-off report's verdict
 HANDOFF_RESULTS ?= $(ECO_RESULTS)
