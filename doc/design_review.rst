@@ -436,8 +436,9 @@ of the trials' added and removed cells.
        against 8 uW of margin.
      - breaks a target
      - The spares and the patch cost about 0.5 uW. The Vt passes with the new floor turned 1,168
-       SLVT cells into LVT and 667 LVT cells into RVT without moving any, and the layout leaks
-       1.884 mW at SS on 1.3's activity.
+       SLVT cells into LVT and 818 LVT cells into RVT without moving any (registers and lockup
+       latches keep their masters, so the chain description stays 1.3's), and the layout leaks
+       1.883 mW at SS on its own recorded activity.
      - ``make leakage-ss``; sign-off ``leakage_power_mw`` goal
    * - The TAP examples and the bench still expected IDCODE version 1 and started BIST with
        ``0x800000``.

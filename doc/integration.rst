@@ -9,9 +9,10 @@ edge. This note covers what the chip team needs beyond the interface specificati
 Views
 =====
 
-``make handoff`` builds the views of release 1.3 from the flow's final layout
-(``build/pnr/results``) and collects them in ``build/handoff/`` under the block's own names. The
-views of releases 1.0 to 1.2 are built the same way from their release commits (see the README).
+``make signoff`` builds the views of release 1.4 from the ECO's final layout
+(``build/eco/pnr/results``) and ``make handoff-set`` collects them in ``build/handoff/`` under the
+block's own names. The views of releases 1.0 to 1.3 are built from their release commits (see the
+README).
 The views are copied, not linked, so a later layout run cannot change a set that has been handed
 over. The last step, ``make handoff-set``, also writes the scan chain
 description and ``views.txt``, which lists every file with its size and SHA-256, the commit of the
@@ -403,11 +404,11 @@ M1 rails through M5 to M7 straps (doubled over the macros) to 1.5 um M8 and M9 s
 pitch. The specification allows 3% static drop per rail at 1.25 times the peak workload's
 power, shared out with the levels above, so the block is held to 2.4% at the workload's power.
 
-Release 1.3 is a drop-in for release 1.2: the same outline, ports, pins and pin layers, the same
-function at every port, the same latencies and the same test behaviour (scan chains, BIST and
-TAP), which both of its sign-off runs hold it to against the rebuilt 1.2 layout. Only the chain
-description changes, as it does with every layout. The static drop limit of 2.4% holds at each
-grade's own workload power.
+Release 1.4 is a drop-in for release 1.3: the same outline, ports, pins and pin layers, the same
+placement of every 1.3 cell that it keeps and the same clock tree, which both of its sign-off
+runs hold it to against the rebuilt 1.3 layout, and the same function at every port and the same
+latencies. Only the test access changes (below), and the chain description is 1.3's. The static
+drop limit of 2.4% holds at each grade's own workload power.
 
 .. list-table::
    :header-rows: 1
@@ -417,19 +418,19 @@ grade's own workload power.
      - 32 slices
      - worst static drop VDD, VSS
    * - 1.15 GHz
-     - 91.29 mW
+     - 91.22 mW (1.3: 91.29 mW)
      - 2.92 W
-     - 1.50% VDD, 1.26% VSS
+     - 1.50% worst rail
    * - 1.0 GHz
-     - 79.58 mW (1.2: 78.0 mW)
-     - 2.55 W (1.2: 2.50 W)
-     - 1.31% VDD, 1.10% VSS
+     - 79.52 mW (1.3: 79.58 mW)
+     - 2.54 W
+     - 1.31% worst rail
 
 These figures are estimates, because the SRAMs' power rests on their typical-only Liberty and the
 specification's analysis figures (3.0, 5.0 and 2.0 mW a macro at 1.0 GHz, 34 mW in all, and
 scaled with the clock at 1.15 GHz, 39.1 mW), which count whether or not a macro is clocked.
-Leakage is 1.487 mW at TT and 1.958 mW at SS, 1.42 of it in the macros at their typical
-figure.
+Leakage is 1.474 mW at TT and 1.883 mW at SS, 1.42 of it in the macros at their typical
+figure. The spare cells add about 0.5 uW at SS, and the ECO's Vt passes took more back.
 
 Test
 ====

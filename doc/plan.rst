@@ -1035,7 +1035,8 @@ than both the ECO's aim (25 ps of setup, 15 ps of hold) and the 1.3 start, a rep
 that side alone with every 1.3 cell held by ``dont_touch``, and the stage fails if a scene still
 ends worse. The Vt passes of the timing ECO then run with a floor of the aim or the start's worst
 setup, whichever is less, which turns cells with slack to spare into a higher threshold voltage
-with the same footprint. The flow's finish stage fills the rows again and writes the final files,
+with the same footprint. Registers and lockup latches keep their masters, because the chain
+description names each scan cell's master and must stay 1.3's. The flow's finish stage fills the rows again and writes the final files,
 and the GDS and timing views follow as for 1.3.
 
 Spare cells

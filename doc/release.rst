@@ -2,6 +2,37 @@
 kvc_slice releases
 ==================
 
+Release 1.4
+===========
+
+Release 1.4 changes the test access of release 1.3 as a functional ECO on the routed 1.3 layout,
+so the outline, ports, pins, clock tree and every 1.3 cell's place are as in 1.3, and it drops
+in for 1.3. Timing closure at both grades is kept, and both configurations sign off the ECO's
+layout with ``[frozen]`` tables that start from the rebuilt 1.3 layout.
+
+Changes
+-------
+
+- USER_BIST starts BIST only on the start code ``1011`` in bits 23 to 20 (start word
+  ``0xB00000``). A constant fill of any length, a read of the status and a scan of fewer than
+  four bits never start it, so an undriven ``tdi`` is safe.
+- The IDCODE is ``0x24B56001``, version 2, so a test program can tell 1.4 from 1.0 to 1.3.
+- While ``scan_en`` is high no macro sees a clock edge with ``ce_in`` or ``we_in`` high, so scan
+  shift no longer reads or writes the SRAMs.
+- The specification defines a Test-Logic-Reset by TMS with a start pending (the start is taken
+  once), and what ``trst_n`` does to a start the core has not taken (it drops it).
+- 54 groups of RVT spare cells, each within 30 um of every point of the standard-cell area, for
+  later metal-only changes (integration notes, spare cells).
+- The Liberty views' clock-to-output and clock tree arcs carry the block's on-chip derates, as
+  their setup and hold arcs did, so the chip applies no derate to the block.
+- The RTL and bench changes are patches in ``eco/`` that make applies to a copy of the 1.3
+  sources. ``make signoff`` rebuilds 1.3 from its release commit (``make release-1.3``, held to
+  ``signoff/release-1.3.sha256``), synthesizes the patched RTL, runs the ECO stage, fill, GDS and
+  views, and signs off both grades.
+
+The plan's ECO section gives the method, the design review the findings that shaped it, and
+``runs/009-functional-eco.rst`` the trials and the recorded runs.
+
 Release 1.3
 ===========
 

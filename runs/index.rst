@@ -212,3 +212,43 @@ runs compare their main figures with it.
      - 0
      - 69,766 cells, 53.8% used; 91.29 / 79.58 mW
      - ``008-speed-grade.rst``
+   * - 1.4 ECO trial 1: cones copied for the TAP and the macro enables, then repair
+     - not kept
+     - ECO stage on the rebuilt 1.3 layout
+     - -40.4 (-386.0 before repair)
+     - -0.70
+     - +49.2 at SS
+     - 0
+     - 0
+     - 2,578 hold buffers on 1.3 paths
+     - ``009-functional-eco.rst``
+   * - 1.4 ECO trial 3: spares, gates by their drivers
+     - not kept
+     - ECO stage
+     - -63.4 (-307.0 before repair)
+     - 
+     - 
+     - 0
+     - 0
+     - 1.3 write gate's enable slowed by new loads
+     - ``009-functional-eco.rst``
+   * - 1.4 ECO trial 5: macro enables gated at their pins, 1.3 nets buffered by their drivers
+     - ``f1ea45f``
+     - GDS, sign-off --record at both grades (SIGNOFF PASS, not kept: Vt passes had swapped seven scan cells)
+     - +22.4 (+29.1 at sign-off)
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 70,485 cells, 648 spares; 91.22 / 79.52 mW
+     - ``009-functional-eco.rst``
+   * - release 1.4, both grades, recorded
+     - ``4f51c0e``
+     - GDS, whole sign-off runs at 1.15 GHz and 1.0 GHz
+     - +29.1 (+102.1 at 1.0 GHz)
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 70,485 cells, 54.0% used; 91.22 / 79.52 mW
+     - ``009-functional-eco.rst``

@@ -53,6 +53,24 @@ kvc_slice-1.3,setup_slack_ns,0.102109
 kvc_slice-1.3,synth_cells,50754
 kvc_slice-1.3,timed_endpoints,141932
 kvc_slice-1.3,wire_length_um,780187
+kvc_slice-1.4,bench_bist_cycles,11271
+kvc_slice-1.4,bench_passthrough_cycles,2
+kvc_slice-1.4,bench_read_after_write_cycles,4
+kvc_slice-1.4,bench_read_vectors_per_kcycle,250
+kvc_slice-1.4,bench_write_vectors_per_kcycle,250
+kvc_slice-1.4,cell_area_um2,11320.3
+kvc_slice-1.4,core_area_um2,36187.4
+kvc_slice-1.4,die_area_um2,37895.3
+kvc_slice-1.4,excepted_endpoints,488
+kvc_slice-1.4,exceptions,21
+kvc_slice-1.4,hold_slack_ns,0.012279
+kvc_slice-1.4,max_delays_ns,1
+kvc_slice-1.4,period_ns,1
+kvc_slice-1.4,power_mw,79.5153
+kvc_slice-1.4,setup_slack_ns,0.102105
+kvc_slice-1.4,synth_cells,50648
+kvc_slice-1.4,timed_endpoints,141910
+kvc_slice-1.4,wire_length_um,781221
 kvc_slice-eco,bench_bist_cycles,11271
 kvc_slice-eco,bench_passthrough_cycles,2
 kvc_slice-eco,bench_read_after_write_cycles,4
@@ -89,3 +107,21 @@ kvc_slice_1150-1.3,setup_slack_ns,0.029109
 kvc_slice_1150-1.3,synth_cells,50754
 kvc_slice_1150-1.3,timed_endpoints,141932
 kvc_slice_1150-1.3,wire_length_um,780187
+kvc_slice_1150-1.4,bench_bist_cycles,11271
+kvc_slice_1150-1.4,bench_passthrough_cycles,2
+kvc_slice_1150-1.4,bench_read_after_write_cycles,4
+kvc_slice_1150-1.4,bench_read_vectors_per_kcycle,250
+kvc_slice_1150-1.4,bench_write_vectors_per_kcycle,250
+kvc_slice_1150-1.4,cell_area_um2,11320.3
+kvc_slice_1150-1.4,core_area_um2,36187.4
+kvc_slice_1150-1.4,die_area_um2,37895.3
+kvc_slice_1150-1.4,excepted_endpoints,488
+kvc_slice_1150-1.4,exceptions,21
+kvc_slice_1150-1.4,hold_slack_ns,0.012279
+kvc_slice_1150-1.4,max_delays_ns,0.869
+kvc_slice_1150-1.4,period_ns,0.869
+kvc_slice_1150-1.4,power_mw,91.217
+kvc_slice_1150-1.4,setup_slack_ns,0.029104
+kvc_slice_1150-1.4,synth_cells,50648
+kvc_slice_1150-1.4,timed_endpoints,141910
+kvc_slice_1150-1.4,wire_length_um,781221
