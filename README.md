@@ -102,8 +102,9 @@ Closed:
 - the recorded runs of 1.4 at `4f51c0e`: SIGNOFF PASS at 1.15 GHz and at 1.0 GHz, 31 checks
   each, faults 9 of 9, with the project's checks, the leakage check at SS, the Liberty check,
   the quiet-macro fault and the shift power beside them (`runs/009-functional-eco.rst`)
-- CI (`make ci`) passed in a clean clone at `c0d5cff`; the later commits change the ECO's Vt
-  passes and documents
+- CI (`make ci`, 15 steps) passed in a clean clone at `c0d5cff` and at `530b736`; the later
+  commits change only documents, `runs/signoff.csv` and `signoff/pending`, and the commit after the
+  recorded one adds only the picture rule
 - releases 1.0 to 1.3, each signed off whole and in a release run from a fresh clone (1.3 at
   `a80dd01`)
 - specification (`doc/interface.rst`), plan (`doc/plan.rst`), review table
