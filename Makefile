@@ -384,6 +384,7 @@ project-checks: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_CHAINS) $(ECO_DIR)/design.
 	    python3 scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST) --chains $(FINAL_CHAINS) \
 	        --work $(PROJECT_CHECK_DIR)/scan-shift || status=1; \
 	    python3 scripts/check_spares.py --def $(FINAL_DEF) || status=1; \
+	    $(SUB_MAKE) scan-quiet-proof || status=1; \
 	    python3 scripts/chain_description.py --netlist $(ECO_START_NETLIST) --def $(ECO_START_DEF) \
 	        --chains $(RELEASE_1_3_RESULTS)/chains.json --out $(CHAIN_START_CSV) || status=1; \
 	    python3 scripts/chain_description.py --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) \
@@ -490,6 +491,31 @@ scan-quiet-fault: $(FINAL_NETLIST) $(FINAL_CHAINS)
 	        echo "quiet-macro check on an enabled macro: not caught"; exit 1; fi; \
 	    echo "quiet-macro check on an enabled macro: caught"
 
+# The quiet SRAMs in shift, proved on the final layout's netlist: with scan_en at 1 and every
+# other input and register unknown, the timer's three-valued simulation gives 0 at each macro's
+# ce_in and we_in (scripts/scan_quiet_proof.tcl). The equivalence check compares with scan_en
+# at 0 and the modes hold it by case analysis, so this is the proof of the gating.
+# scan-quiet-proof-fault runs it on the 1.3 layout, whose macros take accesses in shift.
+SCAN_QUIET_PROOF_DIR ?= $(BUILD)/scan-quiet-proof
+scan_quiet_proof_command = SCAN_QUIET_DEF=$(1) $(LAYPNR) -threads $(TOOL_THREADS) -no_splash -exit scripts/scan_quiet_proof.tcl
+
+.PHONY: scan-quiet-proof scan-quiet-proof-fault
+
+scan-quiet-proof: $(FINAL_DEF)
+	@mkdir -p $(SCAN_QUIET_PROOF_DIR)
+	@status=0; $(call scan_quiet_proof_command,$(FINAL_DEF)) > $(SCAN_QUIET_PROOF_DIR)/proof.log 2>&1 || status=$$?; \
+	    grep "^scan_quiet_proof: " $(SCAN_QUIET_PROOF_DIR)/proof.log || tail -n 20 $(SCAN_QUIET_PROOF_DIR)/proof.log; \
+	    if [ $$status -ne 0 ] || ! grep -q "^scan_quiet_proof: PASS" $(SCAN_QUIET_PROOF_DIR)/proof.log; then \
+	        echo "scan_quiet_proof: FAIL"; exit 1; fi
+
+scan-quiet-proof-fault: $(ECO_START_DEF)
+	@mkdir -p $(SCAN_QUIET_PROOF_DIR)
+	@status=0; $(call scan_quiet_proof_command,$(ECO_START_DEF)) > $(SCAN_QUIET_PROOF_DIR)/fault.log 2>&1 || status=$$?; \
+	    grep "^scan_quiet_proof: FAIL" $(SCAN_QUIET_PROOF_DIR)/fault.log || true; \
+	    if [ $$status -eq 0 ] || ! grep -q "^scan_quiet_proof: FAIL .* not held at 0" $(SCAN_QUIET_PROOF_DIR)/fault.log; then \
+	        echo "quiet-macro proof on the 1.3 layout: not caught"; exit 1; fi; \
+	    echo "quiet-macro proof on the 1.3 layout: caught"
+
 # Pictures of the release 1.4 layout for the README (doc/layout.png) and the run records
 # (runs/layout_routed.png)
 .PHONY: eco-pictures
@@ -552,6 +578,7 @@ signoff: release-1.3 eco-finish eco-gds eco-views $(ECO_SYNTH_NETLIST) $(ECO_DIR
 	$(SUB_MAKE) liberty-check
 	$(SUB_MAKE) liberty-check-fault
 	$(SUB_MAKE) scan-quiet-fault
+	$(SUB_MAKE) scan-quiet-proof-fault
 	$(SUB_MAKE) shift-power
 	$(SUB_MAKE) shift-power SHIFT_POWER_NETLIST=$(ECO_START_NETLIST) SHIFT_POWER_DIR=$(BUILD)/shift-power-1.3
 	$(SUB_MAKE) eco-paths
