@@ -464,7 +464,9 @@ of the trials' added and removed cells.
      - The macro models flag an edge with ``ce_in`` or ``we_in`` high while the bench shifts, and
        the scan shift simulation of the final netlist does the same. The latter fails on the 1.3
        netlist.
-     - bench ``bist,scan_quiet`` on RTL and netlists; ``scripts/scan_shift_sim.py``
+     - bench ``bist,scan_quiet`` on RTL and netlists; ``scripts/scan_shift_sim.py``;
+       ``scripts/scan_quiet_proof.tcl`` (``make scan-quiet-proof``), which proves every macro
+       enable pin 0 with ``scan_en`` at 1 and fails on the 1.3 layout
    * - ``scan_en`` reaches the new gates and the clock gates' test enables untimed, since case
        analysis holds it in every mode, and the specification gave it no timing.
      - note

@@ -1023,7 +1023,9 @@ function at each macro instead: its ``ce_in`` and ``we_in`` each get an AND2 of 
 and the inverse of the scan enable that the macro's own clock gate takes at its test enable. That
 is 33 cells beside the macro pins, and no 1.3 cell loses its load. The sign-off's equivalence
 check proves the layout equal to the new netlist with ``scan_en`` at 0, and the bench and the
-scan shift simulation check the macros with ``scan_en`` high.
+scan shift simulation check the macros with ``scan_en`` high. ``scripts/scan_quiet_proof.tcl``
+proves the gating on the final layout's netlist: with ``scan_en`` at 1 and every other input and
+register unknown, the timer's three-valued simulation gives 0 at all 22 enable pins.
 
 The stage adds the cells, moves the endpoint pins and removes the dead gates. Every 1.3 net that
 the patch loads gets a BUFx2 by its driver, which takes all the new loads, because a 1.3 driver is

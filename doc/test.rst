@@ -598,6 +598,17 @@ simulation. On the current final netlist they report
 ``PASS scan shift: 16 chains, 3152 cycles, 11 macros quiet``, and the description script reports
 ``16 chains, 16760 scan cells, 66 lockups``. The first two run in ``make project-checks``.
 
+``scripts/scan_quiet_proof.tcl`` (``make scan-quiet-proof``, also in ``make project-checks``)
+proves on the final layout's netlist that no macro is enabled while ``scan_en`` is high. It sets
+``scan_en`` to 1, leaves every other input and every register unknown, and runs the timer's
+three-valued simulation through the cells. Each macro's ``ce_in`` and ``we_in`` must come out 0,
+which then holds for every state and input, and each must come out unknown with ``scan_en`` at 0,
+so that a tied-off pin can't pass. On the 1.4 layout it reports
+``PASS 22 enable pins of 11 macros are 0 whenever scan_en is 1``. ``make scan-quiet-proof-fault``
+runs it on the 1.3 layout, where all 22 pins come out unknown, and passes only if it fails there.
+The proof covers the logic, not the timing: ``scan_en`` must still settle before the next clock
+edge, which the shift's 10 ns period and the rule above give.
+
 Shift
 -----
 

@@ -264,8 +264,11 @@ Not checked
   run for 1.4.
 - ``scan_en`` reaches the new gates untimed (case analysis holds it in every mode); the
   specification has it change only while the clocks are low.
-- The equivalence check compares with ``scan_en`` at 0, so the macro gating is held by the
-  bench's ``bist,scan_quiet`` on the RTL and netlists and by the scan shift simulation, not by a
-  proof.
+- The equivalence check compares with ``scan_en`` at 0. The macro gating is held by the bench's
+  ``bist,scan_quiet`` on the RTL and netlists and by the scan shift simulation, and proved on the
+  final netlist by ``scripts/scan_quiet_proof.tcl``, added at ``721d2b7`` after the recorded runs
+  (a session on the record runs' layout, which the ECO stage rebuilds exactly, gave
+  ``PASS 22 enable pins of 11 macros are 0 whenever scan_en is 1``; on the 1.3 layout it fails
+  on all 22).
 - DRC ran in the sign-off's windows, as for 1.3; the router and ``check_drc`` in the finish stage
   found no violation on the whole die.

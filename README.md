@@ -121,9 +121,9 @@ Open:
 - mutants 13 and 94 of the sign-off's draw survive (1.3's 12 and 93); they change only what the
   interface leaves free, as `doc/test.rst` explains
 - `scan_en` reaches the new gates at the macro pins untimed, since case analysis holds it in every
-  mode, and the equivalence check compares with `scan_en` at 0; the bench and the scan shift
-  simulation hold the gating instead, and the specification has `scan_en` change only while the
-  clocks are low
+  mode, and the specification has it change only while the clocks are low; the gating itself is
+  proved by `make scan-quiet-proof` (every macro enable pin 0 with `scan_en` at 1), since the
+  equivalence check compares with `scan_en` at 0
 - shift power barely moves (12.128 to 12.093 mW at TT), because the SRAMs' Liberty charges every
   clock edge alike whether or not the macro is enabled
 - the SRAMs have only typical timing and power views and no layout in the kit, so their paths,
