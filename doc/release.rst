@@ -31,7 +31,30 @@ Changes
   views, and signs off both grades.
 
 The plan's ECO section gives the method, the design review the findings that shaped it, and
-``runs/009-functional-eco.rst`` the trials and the recorded runs.
+``runs/009-functional-eco.rst`` the trials and the recorded runs. The recorded runs at commit
+``4f51c0e`` gave SIGNOFF PASS at both grades. The release run, ``make signoff
+SIGNOFF_FLAGS=--release`` in a fresh clone of commit ``721d2b7``, gave SIGNOFF PASS with release
+true at both grades, on the same DEF and GDS, with the project's checks passing beside and after
+it. That commit adds ``make scan-quiet-proof`` to the project's checks, which proves on the final
+netlist that every macro enable is 0 while ``scan_en`` is high.
+
+Open in 1.4
+-----------
+
+These are rows of ``signoff/pending``, each with its figure:
+
+- Mutants 13 and 94 of the sign-off's draw survive (29 of 30 and 19 of 20 are caught). They
+  change only what the interface leaves free (test description, mutants the testbench can't
+  catch).
+- ``scan_en`` reaches the 33 gates at the macro pins untimed, since case analysis holds it in
+  every mode; the specification has it change only while the clocks are low.
+- The SRAMs have typical-only timing and power views and no layout, so their 56.45 mW of
+  91.22 mW at 1.15 GHz (49.29 of 79.52 mW at 1.0 GHz) is an estimate.
+- DRC runs in the sign-off's sampled windows; the router and ``check_drc`` found no violation on
+  the whole die.
+- Shift power moves only from 12.128 to 12.093 mW at TT, since the SRAM Liberty charges every
+  clock edge alike.
+- The three SRAM wrappers repeat their collar code.
 
 Release 1.3
 ===========

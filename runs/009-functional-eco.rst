@@ -257,11 +257,82 @@ port::
 
     liberty_vs_signoff: PASS 62184 figures within 3 ps, worst -2.7 ps (pt_out_data[214] clock to output, max)
 
+The release run
+===============
+
+The release run was ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=7`` in a fresh clone of
+commit ``721d2b7``, with an empty build folder and an empty home. Before it, the pending list was
+emptied (``1391e26``), since the release bars allow nothing open, and ``721d2b7`` added the
+quiet-SRAM proof to the project's checks. In the clone, ``make release-1.3`` rebuilt 1.3 from
+``a80dd01`` and held it to ``signoff/release-1.3.sha256`` (``6_final.def: OK``,
+``6_final.gds: OK``), and the ECO stage, fill, GDS and views then gave a DEF and a GDS equal byte
+for byte to those of the recorded runs (SHA-256 ``808d1f79`` and ``b9d90ed4``).
+
+Two earlier attempts at the same commit did not finish. In the first, another job beside the
+run (a DRC deck over the whole die, since dropped) took the memory, and the 1.0 GHz sign-off was
+stopped by the kernel. In the second, in a new clone, the 1.0 GHz run's ``faults`` check could not
+copy the project, because the disk was full of old build folders, and ended in ERROR. The old
+folders were removed, and ``make signoff`` ran again in that clone. It rebuilt nothing, since no
+input had changed, and both sign-offs ran again whole, side by side, in 1 h 33 min. The 1.0 GHz
+run ended as below, and the 1.15 GHz run with the lines after the gap::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  frozen       7 of 7 items passed, 255 s
+    PASS  equiv        6 of 6 items passed, 576 s
+    PASS  slack        78 of 78 items passed, 744 s
+    PASS  drc          3 of 3 items passed, 2489 s
+    PASS  gatesim      24 of 24 items passed, 2765 s
+    PASS  clocks       32 of 32 items passed, 5201 s
+    PASS  goals        17 of 17 items passed, 0 s
+    PASS  faults       9 of 9 items passed, 382 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS kvc_slice-1.4: 31 passed; not applicable: lock, antenna, levels
+
+    PASS  frozen       7 of 7 items passed, 260 s
+    PASS  slack        78 of 78 items passed, 648 s
+    PASS  goals        16 of 16 items passed, 0 s
+    PASS  faults       9 of 9 items passed, 388 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS kvc_slice_1150-1.4: 31 passed; not applicable: lock, antenna, levels
+
+Both reports say release true. ``lock`` is not applicable there, because the clone has no
+specification folder beside it. ``record`` held every main figure within 2% of the recorded
+runs, and the figures are the same: setup +29.1 ps at 1.15 GHz and +102.1 ps at 1.0 GHz, hold
++12.3 ps, power 91.22 and 79.52 mW, drop 1.50% and 1.31%.
+
+The project's checks passed beside the runs, the quiet-SRAM proof among them::
+
+    vt_mix: PASS SLVT 4.1% is within 25.0%
+    PASS scan shift: 16 chains, 3152 cycles, 11 macros quiet
+    check_spares: PASS 54 groups, worst reach 27.89 um at (55.57, 2.29)
+    scan_quiet_proof: PASS 22 enable pins of 11 macros are 0 whenever scan_en is 1, for every state and input
+    chain description: PASS equal to release 1.3's below the header
+    reset X check: PASS, 9823 samples over 1310 clk cycles, core reset released at 4.0 ns, TAP reset at 20.3 ns
+    project checks: PASS
+
+After them came::
+
+    leakage_ss: PASS
+    leakage check on an all-SLVT layout: caught
+    liberty_vs_signoff: PASS 62184 figures within 3 ps, worst -2.7 ps (pt_out_data[214] clock to output, max)
+    Liberty check on the nominal views: caught
+    quiet-macro check on an enabled macro: caught
+    quiet-macro proof on the 1.3 layout: caught
+    shift_power: kvc_slice in shift at TT, total 12.0926 mW
+    shift_power: kvc_slice in shift at TT, total 12.1277 mW
+    eco_paths: 1150 MHz SS max macro_pins slack 56.6 ps, u_store.phase$_DFF_P_/QN to u_store.u_value.u_macro/we_in
+    eco_paths: 1150 MHz FF min macro_pins slack 72.2 ps, u_store.high_pending$_DFF_P_/QN to u_store.u_dense_4.u_macro/ce_in
+    PASS hand-off set: 14 views in build/handoff
+
+The first shift power line is 1.4's and the second 1.3's. The leakage at SS was 1.883 mW
+against 1.966. ``make signoff`` ended with exit 0, 3 h after it was started again; the Liberty
+check took 1 h of that. The hand-off set's
+``views.txt`` names the 1.0 GHz release run's verdict (PASS, release true) and the DEF and
+GDS it read.
+
 Not checked
 ===========
 
-- The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone, has not been
-  run for 1.4.
 - ``scan_en`` reaches the new gates untimed (case analysis holds it in every mode); the
   specification has it change only while the clocks are low.
 - The equivalence check compares with ``scan_en`` at 0. The macro gating is held by the bench's

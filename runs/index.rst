@@ -252,3 +252,13 @@ runs compare their main figures with it.
      - 0
      - 70,485 cells, 54.0% used; 91.22 / 79.52 mW
      - ``009-functional-eco.rst``
+   * - release 1.4, release run, both grades
+     - ``721d2b7``
+     - 1.3 rebuilt, ECO, GDS, views and sign-off with ``--release`` in a fresh clone, SIGNOFF PASS at both grades
+     - +29.1 (+102.1 at 1.0 GHz)
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 70,485 cells, 54.0% used; 91.22 / 79.52 mW
+     - ``009-functional-eco.rst``

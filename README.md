@@ -17,14 +17,16 @@ metal-only changes, and the Liberty views carry the block's derates on every arc
 that the ECO keeps is where it was, so 1.4 drops in for 1.3 (`doc/plan.rst`, functional ECO;
 `doc/release.rst`). `make signoff` rebuilds 1.3 from its release commit, applies the ECO and runs
 `signoff/kvc_slice_1150.toml` and `signoff/kvc_slice.toml` side by side beside the project's own
-checks. Its recorded runs at `4f51c0e` gave SIGNOFF PASS at both grades, with the project's
-checks passing beside them. The release run from a fresh clone has not been made yet, so release
-1.4 is not yet released; **the last release is 1.3, at `a80dd01`**. The figures below come from
-the recorded runs of 1.4 at `4f51c0e`.
+checks. Its recorded runs at `4f51c0e` gave SIGNOFF PASS at both grades, and **Release 1.4 is at
+`721d2b7`**: the release run, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of that
+commit, gave SIGNOFF PASS with release true at both grades, on a DEF and GDS equal to the
+recorded runs' layout, with the project's checks passing beside and after it
+(`runs/009-functional-eco.rst`, release run). The figures below come from the recorded runs of
+1.4 at `4f51c0e`; the release run gave the same.
 
 | release | commit | how to build it |
 |---|---|---|
-| 1.4 | recorded at `4f51c0e`, no release run yet | `make signoff` on this checkout |
+| 1.4 | `721d2b7` (recorded at `4f51c0e`) | `make signoff` on this checkout, or `git worktree add ../kvc-1.4 721d2b7`, then `make signoff` in it |
 | 1.3 | `a80dd01` (recorded at `1e3e02b`) | `make release-1.3` for its layout, or `git worktree add ../kvc-1.3 a80dd01`, then `make signoff` in it |
 | 1.2 | `47d4e9a` | `git worktree add ../kvc-1.2 47d4e9a`, then `make signoff` in it |
 | 1.1 | `a23a592` | `git worktree add ../kvc-1.1 a23a592`, then `make signoff` in it |
@@ -99,12 +101,15 @@ Closed:
   (`flow/eco_patch.py`, `flow/eco_function.tcl`), the spare cells and their check, the derated
   Liberty views and their check on every port, and both sign-off configurations with `[frozen]`
   tables from the 1.3 layout
+- the release run of 1.4 at `721d2b7`, from a fresh clone with an empty build folder and home:
+  SIGNOFF PASS with release true at both grades, 31 checks each, faults 9 of 9, with every
+  project check, the leakage check at SS, the Liberty check, the planted faults of the project's
+  checks and the hand-off set (`runs/009-functional-eco.rst`, release run)
 - the recorded runs of 1.4 at `4f51c0e`: SIGNOFF PASS at 1.15 GHz and at 1.0 GHz, 31 checks
   each, faults 9 of 9, with the project's checks, the leakage check at SS, the Liberty check,
   the quiet-macro fault and the shift power beside them (`runs/009-functional-eco.rst`)
-- CI (`make ci`, 15 steps) passed in a clean clone at `c0d5cff` and at `530b736`; the later
-  commits change only documents, `runs/signoff.csv` and `signoff/pending`, and the commit after the
-  recorded one adds only the picture rule
+- CI (`make ci`, 15 steps) passed in a clean clone at `0055cff` (19 min), as it did at `c0d5cff`
+  and `530b736`; the commits after `0055cff` change only documents
 - releases 1.0 to 1.3, each signed off whole and in a release run from a fresh clone (1.3 at
   `a80dd01`)
 - specification (`doc/interface.rst`), plan (`doc/plan.rst`), review table
@@ -115,9 +120,9 @@ Closed:
   twelve runs, passing in Verilator and in the four-state simulator, on RTL and on the
   synthesized and final netlists, at both grades' periods
 
-Open:
-- the release run of 1.4 (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone) has not been
-  made, so 1.4 is signed off by its recorded runs but not released
+Open (each a row of `signoff/pending` with its figure; the rows were added after the release run,
+whose bars allow nothing open, so the list was empty at `721d2b7`):
+
 - mutants 13 and 94 of the sign-off's draw survive (1.3's 12 and 93); they change only what the
   interface leaves free, as `doc/test.rst` explains
 - `scan_en` reaches the new gates at the macro pins untimed, since case analysis holds it in every
@@ -149,11 +154,11 @@ OpenROAD (pictures and the floorplan check), Verilator and the ASAP7 platform un
 | `make release-1.3` | the 1.3 layout from its release commit into `build/release-1.3/`, held to `signoff/release-1.3.sha256` |
 | `make eco-finish eco-gds eco-views` | release 1.4: the ECO on the rebuilt 1.3 layout, fill, GDS and Liberty views in `build/eco/pnr/` |
 | `make handoff-set` | the hand-off set of release 1.4 in `build/handoff/` |
-| `make project-checks` | the project's own checks on the final layout: Vt mix, chains, scan shift with quiet macros, spares, the chain description against 1.3's, the four-state reset check |
+| `make project-checks` | the project's own checks on the final layout: Vt mix, chains, scan shift with quiet macros, spares, the proof that every macro enable is 0 while `scan_en` is high (`make scan-quiet-proof`; `make scan-quiet-proof-fault` shows it failing on the 1.3 layout), the chain description against 1.3's, the four-state reset check |
 | `make liberty-check`, `make liberty-check-fault` | the Liberty views against timing sessions on every port, and the check refusing the nominal 1.3 views |
 | `make shift-power`, `make scan-quiet-fault`, `make eco-paths` | shift power from the shift simulation's activity; the quiet-macro check on an enabled macro; the worst paths through the ECO's cells |
 | `make release-1.2` | the 1.2 layout from its release commit into `build/release-1.2/`, held to the SHA-256 of its release run |
-| `make signoff` | release 1.4: the 1.3 layout from its release commit, the patched RTL's synthesis, the ECO, fill, GDS and views, `signoff run` on `signoff/kvc_slice.toml` and `signoff/kvc_slice_1150.toml` side by side beside the project's own checks, the leakage check at SS, the Liberty check, the quiet-macro fault, shift power of 1.3 and 1.4, the ECO's paths and their planted faults, then the hand-off set (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars; `make -n signoff` shows it all without running it) |
+| `make signoff` | release 1.4: the 1.3 layout from its release commit, the patched RTL's synthesis, the ECO, fill, GDS and views, `signoff run` on `signoff/kvc_slice.toml` and `signoff/kvc_slice_1150.toml` side by side beside the project's own checks, the leakage check at SS, the Liberty check, the quiet-macro faults of the shift simulation and the proof, shift power of 1.3 and 1.4, the ECO's paths and their planted faults, then the hand-off set (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars; `make -n signoff` shows it all without running it) |
 | `make power-breakdown` | power of the signed-off layout by part, unit and clock gate |
 | `make pin-table` | the pin table from the rebuilt 1.2 layout |
 | `make timing-classes` | setup timing of a routed layout by path class and by unit (`TIMING_CLASSES_DEF`, `TIMING_CLASSES_SPEF`, `TIMING_CLASSES_GRADE`) |
