@@ -32,7 +32,8 @@ package kvc_pkg;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_USER_BIST = 4'b1000;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
-  localparam logic [31:0] IDCODE_VALUE = 32'h14B5_6001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h24B5_6001;
   localparam int USER_BITS = 24;
+  localparam logic [3:0] START_CODE = 4'b1011;
 
 endpackage

@@ -50,6 +50,14 @@ module kvc_sram_256x128 (
   assign macro_addr = bist_active ? bist_addr : addr;
   assign macro_wd = bist_active ? {(WIDTH / 4){bist_word}} : wdata;
 
+  // Scan shift holds ce_in and we_in low. The macro clock still runs there, and without this the
+  // shifting flops would give the macro a random access at every shift edge.
+  logic pin_ce;
+  logic pin_we;
+
+  assign pin_ce = macro_ce && !test_enable;
+  assign pin_we = macro_we && !test_enable;
+
   // Macro clock, on only in cycles with the macro enabled. The macro does nothing without ce_in, so
   // the gate changes no access, and it removes the clock pin's energy from every idle cycle.
   logic macro_clk;
@@ -64,10 +72,10 @@ module kvc_sram_256x128 (
   fakeram_256x128 u_macro (
     .rd_out  (macro_rd),
     .addr_in (macro_addr),
-    .we_in   (macro_we),
+    .we_in   (pin_we),
     .wd_in   (macro_wd),
     .clk     (macro_clk),
-    .ce_in   (macro_ce)
+    .ce_in   (pin_ce)
   );
 
   // Capture register, loaded in the cycle after a read. Nothing sits between rd_out and its D pins.

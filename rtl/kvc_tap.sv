@@ -147,9 +147,11 @@ module kvc_tap
 
   // Update of USER_BIST
   assign user_update = (state == UPDATE_DR) && select_user;
-  // Start from bit 23, the last bit shifted in. It captures 0, so a scan of zeros of any length only
-  // reads the status.
-  assign user_start = data_shift[USER_BITS-1];
+  // Start code in bits 23 to 20, the last four bits shifted in. It holds both values, so a constant
+  // fill of any length (an undriven tdi reads 1) never starts BIST. Bits 23 and 22 capture 0, and
+  // a scan of one to three bits leaves one of them in bit 21 or 20, where the code has 1s, so no
+  // scan shorter than four bits forms the code from the captured status either.
+  assign user_start = (data_shift[USER_BITS-1 -: 4] == START_CODE);
 
   // TDO on the falling edge
   logic tdo_next;

@@ -66,12 +66,14 @@ module kvc_tap_bridge
     .q   (errors_tck)
   );
 
-  // Start request, raised only while the core is idle and the last handshake has finished
+  // Start request, raised only while the core is idle and the last handshake has finished. It is
+  // set on the falling edge of tck in Update-DR, where IEEE 1149.1 updates a data register, so a
+  // start goes out even when tck stops low after that edge.
   logic core_idle;
 
   assign core_idle = !acknowledge_tck && !busy_tck;
 
-  always_ff @(posedge tck or negedge tap_reset_n) begin
+  always_ff @(negedge tck or negedge tap_reset_n) begin
     if (!tap_reset_n) begin
       request <= 1'b0;
     end else if (acknowledge_tck) begin
