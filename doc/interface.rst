@@ -28,7 +28,8 @@ is synchronous to the rising edge of ``clk``.
    * - ``rst_n``
      - in
      - 1
-     - core reset, sampled by ``clk`` through a synchronizer; takes effect within 4 cycles
+     - core reset, sampled by ``clk`` through a synchronizer; the readies and ``rd_valid`` fall
+       at the 4th rising edge after it falls, and the core logic is reset at the 5th
    * - ``tck``
      - in
      - 1
@@ -118,10 +119,11 @@ Handshakes
 ==========
 
 A transfer happens in a cycle in which valid and ready are both high at the rising edge of
-``clk``. Payload inputs are ignored while their valid is low and may then be unknown. ``wr_ready`` and ``rd_req_ready`` come straight from flops and never depend on valid
-in the same cycle. The slice never withdraws ``rd_valid`` or changes ``rd_data`` or ``rd_beat``
-while ``rd_valid`` is high and ``rd_ready`` is low. The sender must likewise hold a write beat
-or a read request stable until it is taken.
+``clk``. Payload inputs of the write and read ports are ignored while their valid is low and may
+then be unknown. ``wr_ready`` and ``rd_req_ready`` come straight from flops and never depend on
+valid in the same cycle. The slice never withdraws ``rd_valid`` or changes ``rd_data`` or
+``rd_beat`` while ``rd_valid`` is high and ``rd_ready`` is low, except when the readies fall for a
+core reset. The sender must likewise hold a write beat or a read request stable until it is taken.
 
 Write port
 ==========
@@ -134,7 +136,8 @@ vector occupies is ``{wr_kind, wr_slot}``.
 
 The slice handles 32 channels per cycle, so a beat occupies it for two cycles. ``wr_ready`` is
 low in the cycle after every write transfer (data beat, dropped beat or configuration packet),
-and also during a core reset and while BIST holds the ports. The port therefore takes at most one beat every two cycles, or one vector every four.
+during a core reset and while BIST holds the ports, and is high otherwise. The port therefore
+takes at most one beat every two cycles, or one vector every four.
 
 Configuration packets
 ---------------------
@@ -158,7 +161,7 @@ selects the kind whose registers it writes, and ``wr_slot`` and ``wr_beat`` are 
      - 8
      - how many of the eight selected channels are outliers; 9 to 15 read as 8
    * - reserved
-     - 1023:20
+     - 15, 1023:20
      - 
      - ignored, write 0
 
@@ -250,9 +253,8 @@ with beat 0 and then beat 1 on ``rd_valid``, in request order. Each beat carries
 
 A row that was never written since BIST or power-up returns unknown data. With ``rd_ready``
 held high the port accepts one request every four cycles and returns one beat every two
-cycles.
-``rd_req_ready`` drops when the slice's row buffer has no room for another request, and
-during a core reset and BIST.
+cycles. ``rd_req_ready`` is low when the slice's row buffer has no room for another request,
+during a core reset and during BIST, and is high otherwise.
 
 Read after write
 ----------------
@@ -290,9 +292,9 @@ Ordering on one resource
 Pass-through bus
 ================
 
-``pt_out_valid`` and ``pt_out_data`` in cycle ``t+2`` equal ``pt_in_valid`` and ``pt_in_data``
-in cycle ``t``, exactly. The bus has no reset and no flow control, and neither reset of the
-slice disturbs it.
+``pt_out_valid`` and ``pt_out_data`` in cycle ``t+2`` equal ``pt_in_valid`` and ``pt_in_data`` in
+cycle ``t``, exactly, whatever ``pt_in_valid``. The bus has no reset and no flow control, and
+neither reset of the slice disturbs it.
 
 Resets
 ======
@@ -318,11 +320,16 @@ Resets
 after it has left reset, so no transfer is taken while the logic behind the port is in reset.
 Counted in rising ``clk`` edges, the readies go low at the 4th edge after ``rst_n`` falls and high
 again at the 5th edge after it rises, so the last transfer before a reset can happen at the 4th
-edge and the first after it at the 6th. ``rd_valid`` is low from the edge at which the core
-logic is reset until the readies return. A core reset that begins before a vector's first
-macro write drops the vector, which in practice means a reset whose ``rst_n`` falls two or more
-cycles before beat 1 is accepted. The first write beat or read request can be taken in the first cycle in which the ready
-is high. At power-up ``trst_n`` must be low before ``rst_n`` is released, because the TAP's start request
+edge and the first after it at the 6th. ``rd_valid`` falls with the readies and stays low until
+they return, so a response that has not been taken by the 4th edge is dropped. The first write
+beat or read request can be taken in the first cycle in which the ready is high.
+
+A core reset that begins before a vector's first macro write drops the vector. Counted from the
+first rising ``clk`` edge that samples ``rst_n`` low, a vector whose beat 1 is accepted before
+that edge is written, one accepted at it is written or dropped, and one accepted after it is
+dropped.
+
+At power-up ``trst_n`` must be low before ``rst_n`` is released, because the TAP's start request
 is unknown until its reset and could otherwise start BIST. After that, both resets may be
 asserted together and in any order. A BIST start is never repeated, and the resets act on it
 as follows:
@@ -405,16 +412,21 @@ USER_BIST register
      - 0
      - start code, with bits 22 to 20
 
-The failure fields are valid when the result is 3 and read 0 otherwise. Update-DR starts BIST
-only when bits 23 to 20 hold the start code ``1011`` and BIST is idle (the result is not 1).
-Every other value only reads the status. Those four bits are the last four shifted in, so a
-24-bit scan of ``0xB00000`` starts BIST and any scan whose last four bits are not ``1011`` does
-not. A constant fill of any length never starts BIST, whether all zeros or all ones (an undriven
-``tdi`` reads 1 by the standard's pull-up). Bits 23 and 22 capture 0, and a scan of one to three
-bits leaves one of them in bit 21 or 20, where the code has 1s. A scan shorter than four bits, or
-Capture-DR straight to Exit1-DR and Update-DR, therefore can't form the code, and the result and
-failure fields can be read any number of times. A start during a run, or with a start still
-pending, is ignored.
+The failure fields are valid when the result is 3 and read 0 otherwise. A capture shows a change
+in the core once 3 ``tck`` cycles have passed after it: a protocol flag after the transfer that
+sets it, and a run's result after the 2nd ``clk`` edge after the readies rise.
+
+Update-DR starts BIST only when bits 23 to 20 hold the start code ``1011`` and BIST is idle as
+the TAP sees it at that Update-DR, with no run and no start in progress. Every other value only
+reads the status. The TAP sees the core up to 3 ``tck`` cycles late, so a start that meets the end
+of a run or a core reset may be taken or ignored, and it never runs twice.
+
+Bits 23 to 20 are the last four bits shifted in, so a 24-bit scan of ``0xB00000`` starts BIST and
+any scan whose last four bits are not ``1011`` does not. A constant fill of any length never starts
+BIST, whether all zeros or all ones (an undriven ``tdi`` reads 1 by the standard's pull-up). Bits
+23 and 22 capture 0, and a scan of one to three bits leaves one of them in bit 21 or 20, where the
+code has 1s. A scan shorter than four bits, or Capture-DR straight to Exit1-DR and Update-DR,
+therefore can't form the code, and the result and failure fields can be read any number of times.
 
 Earlier releases
 ----------------
@@ -469,6 +481,9 @@ data backgrounds.
 w1 writes the inverse. The run takes 4 x 11 x 256 = 11,264 macro cycles. Both readies stay low
 from the start of BIST to its end, at most 11,999 cycles. The first failure recorded is the
 earliest failing read; among macros failing on the same read, the lowest number.
+
+BIST changes only the stored rows. Statistics, the selection in progress, masks, configuration,
+protocol flags and a pending beat 0 are kept.
 
 Scan
 ====

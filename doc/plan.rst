@@ -203,9 +203,10 @@ Clocks, resets and modes
      - ``test_mode`` = 0, ``scan_en`` = 0, collars selected
 
 Every core flop has a synchronous reset from ``kvc_reset_sync``, because ASAP7 has no scan flop
-with an asynchronous reset. The ready flops are cleared one cycle before the datapath and
-released one cycle after it. The pass-through flops and the high-half write register have no
-reset. The TAP keeps the asynchronous ``trst_n`` on its few flops, held off in test mode.
+with an asynchronous reset. The ready flops and ``rd_valid`` are cleared one cycle before the
+datapath and released one cycle after it. The pass-through flops and the high-half write
+register have no reset. The TAP keeps the asynchronous ``trst_n`` on its few flops, held off in
+test mode.
 
 The TAP and the core meet in ``kvc_tap_bridge``. BIST start is a level request from the TAP and
 an acknowledge from the core, each through a two-flop synchronizer. On a core reset the

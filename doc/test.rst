@@ -175,10 +175,10 @@ USER_BIST register
 ------------------
 
 Capture-DR loads the status below. On Update-DR bits 23 to 20 decide: the start code ``1011``
-starts BIST if it is idle (the result is not 1), and any other value leaves everything as it is.
-Every Shift-DR cycle takes ``tdi`` into bit 23 and moves the register one place down, so these are
-the last four bits shifted in, and a 24-bit scan of ``0xB00000`` starts a run. A fill of zeros or
-of ones never forms the code, whatever its length, and neither does Capture-DR straight to
+starts BIST if the TAP sees no run and no start in progress, and any other value leaves everything
+as it is. Every Shift-DR cycle takes ``tdi`` into bit 23 and moves the register one place down, so
+these are the last four bits shifted in, and a 24-bit scan of ``0xB00000`` starts a run. A fill of
+zeros or of ones never forms the code, whatever its length, and neither does Capture-DR straight to
 Exit1-DR, because bits 23 and 22 capture 0. A scan of one to three bits leaves one of those zeros
 in bit 21 or 20, where the code has 1s, so it can't form the code either. The status can be read
 any number of times.
@@ -359,9 +359,9 @@ one wrong channel among that bank's 16.
 Run timing
 ----------
 
-With idle ports a run takes 11,274 core cycles from start to done, and the readies are low for
-11,271 of them. Counted from the cycle in which the controller sees the start, the run goes as
-follows.
+With idle ports (no transfer on either port in the 30 cycles before the readies fall) a run takes
+11,274 core cycles from start to done, and the readies are low for 11,271 of them. Counted from
+the cycle in which the controller sees the start, the run goes as follows.
 
 .. list-table:: One run with idle ports
    :header-rows: 1
