@@ -10,7 +10,7 @@ PYTHON_EXE ?= python3
 # that cts.tcl asks of the input registers.
 CTS_ARGS ?= -max_skew 60 -max_sink_slew 60 -latency_as_skew
 
-BACKEND_COMMON := $(PNR_COMMON) flow/backend_setup.tcl
+BACKEND_COMMON := $(PNR_COMMON) flow/backend_setup.tcl flow/eco_spares.tcl
 
 # laypnr on flow/STAGE.tcl with THREADS threads: $(call backend_run,STAGE,THREADS)
 define backend_run
@@ -65,11 +65,28 @@ $(PNR_RESULTS)/kvc_slice_%.lib: $(call pnr_stamp,views_%)
 		NUM_CORES=$(PNR_THREADS) \
 		$(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit -log $(PNR_LOGS)/views_$*.log flow/views.tcl
 
-.PHONY: cts route eco finish gds views handoff
+# Each mode's constraints at each speed grade on the final layout, for the hand-off set
+HANDOFF_SDC_GRADES := 1000 1150
+HANDOFF_SDC_MODES := func shift capture bist
+grade_func_sdc = constraints/func$(if $(filter 1150,$(1)),_1150).sdc
+HANDOFF_SDC_FILES := $(foreach grade,$(HANDOFF_SDC_GRADES),$(foreach mode,$(HANDOFF_SDC_MODES),$(PNR_RESULTS)/6_final_$(mode)_$(grade).sdc))
+
+define handoff_sdc_rule
+$(foreach mode,$(HANDOFF_SDC_MODES),$(PNR_RESULTS)/6_final_$(mode)_$(1).sdc) &: $(call pnr_stamp,sdc_$(1))
+	@mkdir -p $(PNR_REPORTS)/sdc_$(1) $(PNR_LOGS)
+	RESULTS_DIR=$(PNR_RESULTS) REPORTS_DIR=$(PNR_REPORTS)/sdc_$(1) SDC_FILE=$(call grade_func_sdc,$(1)) SDC_GRADE=$(1) \
+		NUM_CORES=$(PNR_THREADS) $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit -log $(PNR_LOGS)/sdc_$(1).log \
+		flow/handoff_sdc.tcl
+endef
+$(foreach grade,$(HANDOFF_SDC_GRADES),$(eval $(call stamp_rule,sdc_$(grade),$(PNR_RESULTS)/6_final.def $(BACKEND_COMMON) flow/handoff_sdc.tcl,$(PNR_THREADS))))
+$(foreach grade,$(HANDOFF_SDC_GRADES),$(eval $(call handoff_sdc_rule,$(grade))))
+
+.PHONY: cts route eco finish gds views handoff-sdc handoff
 cts: $(PNR_RESULTS)/5_1_cts.def
 route: $(PNR_RESULTS)/5_3_route.def
 eco: $(PNR_RESULTS)/5_4_eco.def
 finish: $(PNR_RESULTS)/6_final.def
 gds: $(PNR_RESULTS)/6_final.gds
 views: $(foreach corner,$(VIEW_CORNERS),$(PNR_RESULTS)/kvc_slice_$(corner).lib)
-handoff: gds views
+handoff-sdc: $(HANDOFF_SDC_FILES)
+handoff: gds views handoff-sdc
