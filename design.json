@@ -45,7 +45,7 @@
       "+test=protocol",
       "+test=core_reset",
       "+test=tap_reset",
-      "+test=tap,start_pending",
+      "+test=tap,start_pending,tap_stop",
       "+test=bist,scan_quiet",
       "+test=bist_fault",
       "+test=bist_read"
