@@ -10,8 +10,9 @@ MAKEFLAGS += --no-builtin-rules --no-print-directory
 
 TOP := kvc_slice
 BUILD := build
-ECO_DIR ?= $(BUILD)/eco
 CONFIG := signoff/$(TOP).toml
+CONFIG_1150 := signoff/$(TOP)_1150.toml
+DESIGN_1150 := $(BUILD)/design_1150.json
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 ifeq ($(strip $(RTL_FILES)),)
 $(error design.json lists no RTL files)
@@ -42,9 +43,13 @@ include tools/backend.mk
 include tools/checks.mk
 
 PLACED_DEF ?= $(PNR_RESULTS)/4_3_place.def
-# The final layout is release 1.4's: the ECO on the routed 1.3 layout (tools/eco.mk)
-FINAL_DEF ?= $(ECO_RESULTS)/6_final.def
-FINAL_GDS ?= $(ECO_RESULTS)/6_final.gds
+FINAL_DEF ?= $(PNR_RESULTS)/6_final.def
+FINAL_GDS ?= $(PNR_RESULTS)/6_final.gds
+FINAL_NETLIST ?= $(PNR_RESULTS)/6_final.v
+FINAL_CHAINS ?= $(PNR_RESULTS)/chains.json
+
+# The scan stitch writes the chains beside its DEF
+$(PNR_RESULTS)/chains.json: $(PNR_RESULTS)/4_2_scan_stitch.def ;
 
 # Synthesis
 #
@@ -97,7 +102,7 @@ sim:
 
 BENCH_DIR := $(BUILD)/ci-bench
 
-bench: $(ECO_DIR)/design.json
+bench:
 	@diff <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))') \
 	    <(grep -v '^[[:space:]]*$$' tb/kvc_tb.f) > /dev/null \
 	    || { echo "design.json lists other testbench files than tb/kvc_tb.f"; exit 1; }
@@ -158,8 +163,13 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/passed.sha256
 
 EARLY_DIR := $(BUILD)/ci-early
 
+# The 1.15 GHz grade's design description, from the 1.0 GHz grade's design.json
+$(DESIGN_1150): design.json scripts/grade_design.py
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py $< $@
+
 # Constraints and taps of both speed grades on the placed design
-early: $(PLACED_DEF) $(ECO_DIR)/design.json $(ECO_DIR)/design_1150.json
+early: $(PLACED_DEF) $(DESIGN_1150)
 	@mkdir -p $(EARLY_DIR)
 	@status=0; for config in $(CONFIG) $(CONFIG_1150); do \
 	    name=$$(basename $$config .toml); \
@@ -178,7 +188,7 @@ flow-checks: $(PLACED_DEF)
 
 # Continuous integration
 CI_STEPS := bench:45 model:2 synth:10 vt-synth:2:synth place:25:synth flow-checks:5:place vt-placed:2:place \
-    equiv:25:place early:30:place floorplan-check:5:place reset-x-rtl:20 eco-reset-x-rtl:20 tap-example:10 \
+    equiv:25:place early:30:place floorplan-check:5:place reset-x-rtl:20 tap-example:10 \
     quantizer-equiv:5 quantizer-equiv-fault:5
 
 ci:
@@ -190,10 +200,11 @@ power-sources: $(PNR_RESULTS)/power_sources.toml
 
 # Earlier releases, rebuilt from their release commits
 #
-# Release 1.3's layout is the start of the 1.4 ECO and of both [frozen] tables, and release 1.2's
-# gives the pin table and the quantizer's reference. Each is rebuilt in its own folder from its
-# release commit, so this needs the repository's history, and must equal the layout of that
-# release's run. Variables of this make stay out of the inner one.
+# Release 1.3's layout holds the ports, pins and outline of both [frozen] tables and shows the
+# quiet-macro proof failing, and release 1.2's gives the pin table and the quantizer's reference.
+# Each is rebuilt in its own folder from its release commit, so this needs the repository's
+# history, and must equal the layout of that release's run. Variables of this make stay out of
+# the inner one.
 RELEASE_1_2_COMMIT := 47d4e9aa616e7ba61bb382aa0c13a3b092446801
 RELEASE_1_2_DIR := $(BUILD)/release-1.2
 RELEASE_1_2_RESULTS := $(RELEASE_1_2_DIR)/src/build/pnr/results
@@ -226,50 +237,6 @@ endef
 
 $(eval $(call release_rules,1.2,$(RELEASE_1_2_COMMIT),$(RELEASE_1_2_DIR),$(RELEASE_1_2_RESULTS)))
 $(eval $(call release_rules,1.3,$(RELEASE_1_3_COMMIT),$(RELEASE_1_3_DIR),$(RELEASE_1_3_RESULTS)))
-
-# Release 1.4: the functional ECO on the routed 1.3 layout
-#
-# make eco-sources copies the 1.3 RTL, bench and design.json to $(ECO_DIR)/src and applies the
-# patches in eco/; the 1.3 files stay as they are, so make still rebuilds 1.3 from them. The
-# patched RTL is synthesized on its own with the flow's constraints, and the ECO stage copies the
-# changed cones from that netlist into the rebuilt 1.3 layout (tools/eco.mk, flow/eco_function.tcl).
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_SOURCES_IN := $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv) tb/kvc_tb.f design.json $(ECO_PATCHES) \
-    scripts/eco_sources.py
-
-.PHONY: eco-sources eco-synth
-
-eco-sources: $(ECO_DIR)/design.json
-
-$(ECO_DIR)/sources.sha256: FORCE
-	@scripts/stamp $@ 'eco sources $(ECO_PATCHES)' $(ECO_SOURCES_IN)
-
-$(ECO_DIR)/design.json: $(ECO_DIR)/sources.sha256
-	@python3 scripts/eco_sources.py --out $(ECO_DIR) $(ECO_PATCHES)
-
-$(ECO_RTL_FILES): $(ECO_DIR)/design.json ;
-
-# The 1.15 GHz grade's design description of the patched sources
-$(ECO_DIR)/design_1150.json: $(ECO_DIR)/design.json scripts/grade_design.py
-	python3 scripts/grade_design.py $< $@
-
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
-ECO_SYNTH_RUN = $(call synth_command,$(TOP),$(ECO_SYNTH_DIR),$(FLOW_SDC),flat,$(ECO_RTL_FILES))
-
-eco-synth: $(ECO_SYNTH_NETLIST)
-
-$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_DIR)/design.json FORCE
-	@scripts/stamp $@ '$(ECO_SYNTH_RUN)' tools/synth.tcl $(ECO_RTL_FILES) $(SDC_FILES) $(SDC_HELPER)
-
-$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
-	@echo "synthesis of the patched $(TOP), log in $(ECO_SYNTH_DIR)/synth.log"
-	@rm -rf $(ECO_SYNTH_DIR)/stages
-	@$(ECO_SYNTH_RUN) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
-
-include tools/eco.mk
 
 .PHONY: tap-example
 
@@ -328,23 +295,15 @@ quantizer-equiv-fault:
 	    echo "quantizer equivalence on a changed clamp: caught"
 
 # The TAP examples of the test description
-# The TAP examples of the test description, on release 1.4's RTL
-tap-example: $(ECO_DIR)/design.json
-	@$(call tap_example_command,$(ECO_RTL_FILES),$(BUILD)/tap-example/tap_example.log)
-
-# Four-state reset check of release 1.4's RTL
-ECO_MODELS = $(ECO_SRC)/tb/kvc_fault_pkg.sv $(wildcard $(ECO_SRC)/tb/models/*.sv)
-
-.PHONY: eco-reset-x-rtl
-eco-reset-x-rtl: $(ECO_DIR)/design.json
-	@$(SUB_MAKE) reset-x-rtl XCHECK_RTL='$(ECO_RTL_FILES)' XCHECK_MODELS='$(ECO_MODELS)' XCHECK_DIR=$(ECO_DIR)/xcheck
+tap-example:
+	@$(call tap_example_command,$(RTL_FILES),$(BUILD)/tap-example/tap_example.log)
 
 # Leakage at SS on the workload's activity from the 1.0 GHz sign-off run, against 10% above release
 # 1.2's figure (1.787 mW, measured the same way on the layout and activity of its record run).
 # leakage-ss-fault shows the check failing on a copy of the layout with every RVT cell in SLVT.
 LEAKAGE_DIR ?= $(BUILD)/leakage
 LEAKAGE_DEF ?= $(FINAL_DEF)
-LEAKAGE_ACTIVITY ?= $(BUILD)/signoff/$(TOP)-1.4/activity/activity.tcl
+LEAKAGE_ACTIVITY ?= $(BUILD)/signoff/$(TOP)-1.5/activity/activity.tcl
 LEAKAGE_SS_LIMIT_MW := 1.966
 
 .PHONY: leakage-ss leakage-ss-fault
@@ -369,15 +328,9 @@ leakage-ss-fault: $(LEAKAGE_DEF)
 	    echo "leakage check on an all-SLVT layout: caught"
 
 # The project's own checks on the final layout: what the sign-off command doesn't measure
-FINAL_NETLIST ?= $(ECO_RESULTS)/6_final.v
-FINAL_CHAINS ?= $(ECO_RESULTS)/chains.json
 PROJECT_CHECK_DIR ?= $(BUILD)
 
-# Release 1.4 adds no register, so its chain description must be 1.3's line for line below the header
-CHAIN_START_CSV := $(PROJECT_CHECK_DIR)/chains-1.3/$(TOP)_chains.csv
-CHAIN_FINAL_CSV := $(PROJECT_CHECK_DIR)/chains-1.4/$(TOP)_chains.csv
-
-project-checks: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_CHAINS) $(ECO_DIR)/design.json
+project-checks: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_CHAINS)
 	@status=0; \
 	    tclsh scripts/vt_mix.tcl $(FINAL_DEF) $(SLVT_LIMIT_PCT) || status=1; \
 	    python3 scripts/check_chains.py --netlist $(FINAL_NETLIST) --chains $(FINAL_CHAINS) || status=1; \
@@ -385,24 +338,15 @@ project-checks: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_CHAINS) $(ECO_DIR)/design.
 	        --work $(PROJECT_CHECK_DIR)/scan-shift || status=1; \
 	    python3 scripts/check_spares.py --def $(FINAL_DEF) || status=1; \
 	    $(SUB_MAKE) scan-quiet-proof || status=1; \
-	    python3 scripts/chain_description.py --netlist $(ECO_START_NETLIST) --def $(ECO_START_DEF) \
-	        --chains $(RELEASE_1_3_RESULTS)/chains.json --out $(CHAIN_START_CSV) || status=1; \
-	    python3 scripts/chain_description.py --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) \
-	        --chains $(FINAL_CHAINS) --out $(CHAIN_FINAL_CSV) || status=1; \
-	    if cmp -s <(grep -v '^#' $(CHAIN_START_CSV)) <(grep -v '^#' $(CHAIN_FINAL_CSV)); then \
-	        echo "chain description: PASS equal to release 1.3's below the header"; \
-	    else echo "chain description: FAIL differs from release 1.3's"; status=1; fi; \
-	    $(SUB_MAKE) reset-x-rtl XCHECK_RTL='$(ECO_RTL_FILES)' XCHECK_MODELS='$(ECO_MODELS)' \
-	        XCHECK_DIR=$(PROJECT_CHECK_DIR)/xcheck || status=1; \
-	    $(SUB_MAKE) reset-x-netlist XCHECK_NETLIST=$(FINAL_NETLIST) XCHECK_MODELS='$(ECO_MODELS)' \
-	        XCHECK_DIR=$(PROJECT_CHECK_DIR)/xcheck/final || status=1; \
+	    $(SUB_MAKE) reset-x-rtl XCHECK_DIR=$(PROJECT_CHECK_DIR)/xcheck || status=1; \
+	    $(SUB_MAKE) reset-x-netlist XCHECK_NETLIST=$(FINAL_NETLIST) XCHECK_DIR=$(PROJECT_CHECK_DIR)/xcheck/final || status=1; \
 	    if [ $$status -ne 0 ]; then echo "project checks: FAIL"; exit 1; fi; echo "project checks: PASS"
 
 # The Liberty views against timing sessions of the routed netlist, on every port at SS, TT and FF
 # and at both grades' periods (scripts/liberty_vs_signoff.py, about an hour). liberty-check-fault
 # shows it refusing the nominal views of release 1.3 (tests/cases/liberty_nominal).
 LIBERTY_CHECK_DIR ?= $(BUILD)/liberty-check
-LIBERTY_RESULTS ?= $(ECO_RESULTS)
+LIBERTY_RESULTS ?= $(PNR_RESULTS)
 LIBERTY_CASE := tests/cases/liberty_nominal
 
 .PHONY: liberty-check liberty-check-fault
@@ -424,24 +368,6 @@ liberty-check-fault:
 	    if [ $$status -eq 0 ] || ! grep -q "^liberty_vs_signoff: FAIL" $(LIBERTY_CHECK_DIR)/fault/check.log; then \
 	        echo "Liberty check on the nominal views: not caught"; exit 1; fi; \
 	    echo "Liberty check on the nominal views: caught"
-
-# Worst setup at SS and hold at FF through the cells that the release 1.4 ECO added, at both
-# grades, on the parasitics of each grade's sign-off run (scripts/eco_paths.tcl)
-ECO_PATHS_DIR ?= $(BUILD)/eco-paths
-
-.PHONY: eco-paths
-
-eco-paths: $(FINAL_DEF)
-	@mkdir -p $(ECO_PATHS_DIR)
-	@for grade in 1000 1150; do for corner in SS FF; do \
-	    if [ $$grade = 1000 ]; then run=$(TOP)-1.4; sdc=constraints/func.sdc; \
-	    else run=$(TOP)_1150-1.4; sdc=constraints/func_1150.sdc; fi; \
-	    ECO_PATHS_DEF=$(FINAL_DEF) ECO_PATHS_SPEF=$(BUILD)/signoff/$$run/parasitics/$$corner.spef ECO_PATHS_SDC=$$sdc \
-	        ECO_PATHS_CORNER=$$corner ECO_PATHS_OUT=$(ECO_PATHS_DIR)/$${grade}_$$corner.txt \
-	        $(OPENROAD) -threads $(TOOL_THREADS) -no_splash -exit scripts/eco_paths.tcl \
-	        > $(ECO_PATHS_DIR)/$${grade}_$$corner.log 2>&1 || { tail -n 5 $(ECO_PATHS_DIR)/$${grade}_$$corner.log; exit 1; }; \
-	    sed "s/^eco_paths: /eco_paths: $$grade MHz /" $(ECO_PATHS_DIR)/$${grade}_$$corner.log | grep "^eco_paths: "; \
-	done; done
 
 # Power in scan shift at TT, on the pin activity of the shift simulation's last 400 cycles:
 # make shift-power SHIFT_POWER_NETLIST=NETLIST SHIFT_POWER_DIR=DIR, with chains.json and the SPEF
@@ -508,54 +434,66 @@ scan-quiet-proof: $(FINAL_DEF)
 	    if [ $$status -ne 0 ] || ! grep -q "^scan_quiet_proof: PASS" $(SCAN_QUIET_PROOF_DIR)/proof.log; then \
 	        echo "scan_quiet_proof: FAIL"; exit 1; fi
 
-scan-quiet-proof-fault: $(ECO_START_DEF)
+scan-quiet-proof-fault: $(RELEASE_1_3_DIR)/matched
 	@mkdir -p $(SCAN_QUIET_PROOF_DIR)
-	@status=0; $(call scan_quiet_proof_command,$(ECO_START_DEF)) > $(SCAN_QUIET_PROOF_DIR)/fault.log 2>&1 || status=$$?; \
+	@status=0; $(call scan_quiet_proof_command,$(RELEASE_1_3_RESULTS)/6_final.def) > $(SCAN_QUIET_PROOF_DIR)/fault.log 2>&1 || status=$$?; \
 	    grep "^scan_quiet_proof: FAIL" $(SCAN_QUIET_PROOF_DIR)/fault.log || true; \
 	    if [ $$status -eq 0 ] || ! grep -q "^scan_quiet_proof: FAIL .* not held at 0" $(SCAN_QUIET_PROOF_DIR)/fault.log; then \
 	        echo "quiet-macro proof on the 1.3 layout: not caught"; exit 1; fi; \
 	    echo "quiet-macro proof on the 1.3 layout: caught"
 
-# Pictures of the release 1.4 layout for the README (doc/layout.png) and the run records
-# (runs/layout_routed.png)
-.PHONY: eco-pictures
-
-eco-pictures: $(FINAL_DEF)
-	PICTURE_STYLE=floorplan PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=doc/layout.png PICTURE_WIDTH=1000 \
-	    QT_QPA_PLATFORM=offscreen timeout 600 $(OPENROAD) -no_splash -exit flow/picture.tcl > $(ECO_LOGS)/pictures.log 2>&1
-	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=runs/layout_routed.png PICTURE_WIDTH=1000 \
-	    QT_QPA_PLATFORM=offscreen timeout 600 $(OPENROAD) -no_splash -exit flow/picture.tcl >> $(ECO_LOGS)/pictures.log 2>&1
-
-# Hand-off set: the views under the block's own names, the chain description, and views.txt with
-# each file's sha256, the checkout's commit and the sign-off report's verdict
-HANDOFF_RESULTS ?= $(ECO_RESULTS)
+# Hand-off set: the views under the block's own names, each grade's constraints, the chain
+# description, and views.txt with each file's sha256, the checkout's commit and the sign-off
+# reports' verdicts. handoff-set-fault shows the set refusing a 1.0 GHz SDC that clocks the core
+# at the 1.15 GHz grade's period.
+HANDOFF_RESULTS ?= $(PNR_RESULTS)
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_VIEWS = $(HANDOFF_RESULTS)/6_final.gds $(foreach corner,slow typical fast,$(HANDOFF_RESULTS)/$(TOP)_$(corner).lib)
-SIGNOFF_REPORTS ?= $(BUILD)/signoff/$(TOP)-1.4/report.json $(BUILD)/signoff/$(TOP)_1150-1.4/report.json
+SIGNOFF_REPORTS ?= $(BUILD)/signoff/$(TOP)-1.5/report.json $(BUILD)/signoff/$(TOP)_1150-1.5/report.json
 
 handoff: handoff-set
 
-handoff-set: $(HANDOFF_VIEWS) $(HANDOFF_RESULTS)/6_final.def $(HANDOFF_RESULTS)/6_final.v
+handoff-set: $(HANDOFF_VIEWS) $(HANDOFF_RESULTS)/6_final.def $(HANDOFF_RESULTS)/6_final.v $(HANDOFF_SDC_FILES)
 	@mkdir -p $(HANDOFF_DIR)
 	python3 scripts/chain_description.py --netlist $(HANDOFF_RESULTS)/6_final.v --def $(HANDOFF_RESULTS)/6_final.def \
 	    --chains $(FINAL_CHAINS) --out $(HANDOFF_DIR)/$(TOP)_chains.csv
 	python3 scripts/handoff_views.py --results $(HANDOFF_RESULTS) --chains $(HANDOFF_DIR)/$(TOP)_chains.csv \
 	    --out $(HANDOFF_DIR) $(addprefix --signoff-report ,$(SIGNOFF_REPORTS))
 
+HANDOFF_FAULT_DIR ?= $(BUILD)/handoff-fault
+
+.PHONY: handoff-set-fault
+
+handoff-set-fault: $(HANDOFF_DIR)/$(TOP)_chains.csv
+	@rm -rf $(HANDOFF_FAULT_DIR) && mkdir -p $(HANDOFF_FAULT_DIR)/results
+	@for file in $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_RESULTS)/6_final.def $(HANDOFF_RESULTS)/6_final.v \
+	    $(HANDOFF_RESULTS)/6_final.spef $(HANDOFF_RESULTS)/$(TOP).lef $(HANDOFF_RESULTS)/$(TOP)_*.lib $(HANDOFF_SDC_FILES); do \
+	    ln -s $$(realpath $$file) $(HANDOFF_FAULT_DIR)/results/; done
+	@rm $(HANDOFF_FAULT_DIR)/results/6_final_func_1000.sdc
+	@cp $(HANDOFF_RESULTS)/6_final_func_1150.sdc $(HANDOFF_FAULT_DIR)/results/6_final_func_1000.sdc
+	@status=0; python3 scripts/handoff_views.py --results $(HANDOFF_FAULT_DIR)/results --chains $(HANDOFF_DIR)/$(TOP)_chains.csv \
+	    --out $(HANDOFF_FAULT_DIR)/set > $(HANDOFF_FAULT_DIR)/check.log 2>&1 || status=$$?; \
+	    grep "^FAIL" $(HANDOFF_FAULT_DIR)/check.log || true; \
+	    if [ $$status -eq 0 ] || ! grep -q "^FAIL .*6_final_func_1000.sdc clocks clk at .* not the 1.0 GHz grade" $(HANDOFF_FAULT_DIR)/check.log; then \
+	        echo "hand-off set with the 1.15 GHz constraints as 1.0 GHz: not caught"; exit 1; fi; \
+	    echo "hand-off set with the 1.15 GHz constraints as 1.0 GHz: caught"
+
+$(HANDOFF_DIR)/$(TOP)_chains.csv: ; @test -f $@ || { echo "no $@: make handoff-set writes it"; exit 1; }
+
 # Power of the signed-off layout by part, unit and clock gate, from the sign-off run's folder
-POWER_RUN ?= $(BUILD)/signoff/$(TOP)-1.4
+POWER_RUN ?= $(BUILD)/signoff/$(TOP)-1.5
 
 power-breakdown:
 	python3 scripts/power_breakdown.py $(POWER_RUN) --rst $(POWER_RUN)/power_breakdown.rst
 
-# Sign-off outside CI. make signoff builds release 1.4: the 1.3 layout from its release commit, the
-# patched RTL's netlist and the ECO on the 1.3 layout, with its fill, GDS and views. It runs the
-# sign-off command on the configurations of both speed grades side by side, each in its own
-# folder, while the project's own checks run on the ECO's layout. Then come the leakage check on
-# the 1.0 GHz run's activity and the hand-off set. SIGNOFF_FLAGS=--record writes each run's figures
-# to runs/signoff.csv.
+# Sign-off outside CI. make signoff builds the layout from the RTL to GDS, with its views and each
+# grade's constraints, and rebuilds release 1.3's layout from its release commit for the [frozen]
+# tables and the quiet-macro proof's fault. It runs the sign-off command on the configurations of
+# both speed grades side by side, each in its own folder, while the project's own checks run on
+# the final layout. Then come the leakage check on the 1.0 GHz run's activity, the Liberty check,
+# the planted faults of the project's checks, shift power and the hand-off set.
+# SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-CONFIG_1150 := signoff/$(TOP)_1150.toml
 
 # $(call signoff_run,CONFIG,LOG): one configuration in the background; its process id in the shell's $$!
 # Two runs side by side take three cores each, so that both fit in memory beside the project checks.
@@ -563,7 +501,7 @@ SIGNOFF_JOBS ?= 3
 signoff_run = echo "sign-off of $(1) with -j $(SIGNOFF_JOBS), log in $(2)"; \
     ( signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(2) 2>&1 ) &
 
-signoff: release-1.3 eco-finish eco-gds eco-views $(ECO_SYNTH_NETLIST) $(ECO_DIR)/design.json $(ECO_DIR)/design_1150.json
+signoff: release-1.3 finish gds views handoff-sdc $(FINAL_CHAINS) $(DESIGN_1150)
 	@status=0; mkdir -p $(BUILD); \
 	    $(call signoff_run,$(CONFIG),$(BUILD)/signoff.log) run_1000=$$!; \
 	    $(call signoff_run,$(CONFIG_1150),$(BUILD)/signoff_1150.log) run_1150=$$!; \
@@ -580,9 +518,9 @@ signoff: release-1.3 eco-finish eco-gds eco-views $(ECO_SYNTH_NETLIST) $(ECO_DIR
 	$(SUB_MAKE) scan-quiet-fault
 	$(SUB_MAKE) scan-quiet-proof-fault
 	$(SUB_MAKE) shift-power
-	$(SUB_MAKE) shift-power SHIFT_POWER_NETLIST=$(ECO_START_NETLIST) SHIFT_POWER_DIR=$(BUILD)/shift-power-1.3
-	$(SUB_MAKE) eco-paths
+	$(SUB_MAKE) shift-power SHIFT_POWER_NETLIST=$(RELEASE_1_3_RESULTS)/6_final.v SHIFT_POWER_DIR=$(BUILD)/shift-power-1.3
 	$(SUB_MAKE) handoff-set
+	$(SUB_MAKE) handoff-set-fault
 
 clean-ci:
 	rm -rf $(BUILD)/ci-run $(BUILD)/ci-bench $(BUILD)/ci-equiv $(BUILD)/ci-early $(BUILD)/ci-place $(BUILD)/ci-pnr

@@ -41,6 +41,10 @@ dict for {key inst} [macro_roles] {
 }
 detailed_placement
 
+# Spare cells for metal-only changes, placed before the tree so that every later stage works
+# around them
+source [file join $flow_dir eco_spares.tcl]
+
 # Input registers ahead of the mean
 #
 # An input's hold check sets the earliest arrival at the reference register against the latest

@@ -8,6 +8,9 @@ reload_constraints
 if {[keep_port_buffers] > 0} {
     error "eco: ports lost their buffers before the route"
 }
+
+# The spares' dont_touch, which the DEF does not keep
+source [file join $flow_dir eco_spares.tcl]
 routing_layers
 
 source [file join $flow_dir eco_common.tcl]

@@ -1,4 +1,4 @@
-# Spare-cell groups of kvc_slice for later metal-only changes, placed in the free sites of a routed layout
+# Spare-cell groups of kvc_slice for later metal-only changes, placed in the free sites of a placed layout
 
 # Mix of a group
 #

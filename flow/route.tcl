@@ -6,6 +6,9 @@ load_design $::env(RESULTS_DIR)/5_1_cts.def
 load_test_modes
 reload_constraints
 keep_port_buffers
+
+# The spares' dont_touch, which the DEF does not keep
+source [file join $flow_dir eco_spares.tcl]
 set_wire_rc -clock -layer M5
 
 # Layers

@@ -5,6 +5,7 @@ import argparse
 import hashlib
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -12,6 +13,10 @@ import sys
 TOP = "kvc_slice"
 CORNERS = [("slow", "SS"), ("typical", "TT"), ("fast", "FF")]
 MODES = ["func", "shift", "capture", "bist"]
+# Speed grades: the name's suffix, the grade and the core clock's period in ns
+GRADES = [("1000", "1.0 GHz", 1.0), ("1150", "1.15 GHz", 0.869)]
+# Mode: the clock whose period the SDC must hold at the grade's, where the mode runs at it
+GRADE_CLOCK = {"func": "clk", "capture": "clk", "bist": "clk"}
 
 
 class Failure(Exception):
@@ -36,8 +41,10 @@ def views(results, chains):
     for corner, tag in CORNERS:
         listed.append((f"{TOP}_{corner}.spef", os.path.join(results, "6_final.spef"),
                        f"parasitics for {tag}, the single extraction"))
-    for mode in MODES:
-        listed.append((f"{TOP}_{mode}.sdc", os.path.join(results, f"6_final_{mode}.sdc"), f"constraints, {mode} mode"))
+    for suffix, grade, _ in GRADES:
+        for mode in MODES:
+            listed.append((f"{TOP}_{mode}_{suffix}.sdc", os.path.join(results, f"6_final_{mode}_{suffix}.sdc"),
+                           f"constraints, {mode} mode, {grade} grade"))
     listed.append((f"{TOP}_chains.csv", chains, "scan chain description"))
     return listed
 
@@ -67,6 +74,26 @@ def git(root, *words):
     if result.returncode != 0:
         raise Failure(f"git {' '.join(words)}: {result.stderr.strip()}")
     return result.stdout
+
+
+def check_grades(results):
+    """Each grade's SDC must clock the core at the grade's period in the modes that run at it."""
+    lines = []
+    for suffix, grade, period in GRADES:
+        for mode in MODES:
+            path = os.path.join(results, f"6_final_{mode}_{suffix}.sdc")
+            with open(path) as handle:
+                text = handle.read()
+            clock = GRADE_CLOCK.get(mode)
+            if clock is None:
+                continue
+            found = re.findall(r"^create_clock\s+-name\s+" + clock + r"\s+-period\s+([0-9.]+)", text, flags=re.M)
+            if len(found) != 1:
+                raise Failure(f"{path} has {len(found)} create_clock lines for {clock}, not 1")
+            if abs(float(found[0]) - period) > 1e-4:
+                raise Failure(f"{path} clocks {clock} at {found[0]} ns, not the {grade} grade's {period} ns")
+            lines.append(f"{TOP}_{mode}_{suffix}.sdc: {clock} at {float(found[0]):.3f} ns, the {grade} grade")
+    return lines
 
 
 def signoff_lines(path, gds_path, gds_sha, def_path):
@@ -109,6 +136,8 @@ def main():
     if missing:
         raise Failure("missing views: " + ", ".join(sorted(set(missing))))
 
+    grade_lines = check_grades(options.results)
+
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     commit = git(root, "rev-parse", "HEAD").strip()
     changed = [line for line in git(root, "status", "--porcelain", "--untracked-files=no").splitlines() if line]
@@ -134,6 +163,10 @@ def main():
     for report in options.signoff_report:
         lines += signoff_lines(report, os.path.join(options.results, "6_final.gds"), gds_sha, final_def)
     lines += ["",
+              "One layout is signed off at two speed grades, and each grade has its own constraints in each mode:",
+              "kvc_slice_MODE_1000.sdc for 1.0 GHz and kvc_slice_MODE_1150.sdc for 1.15 GHz.",
+              *grade_lines,
+              "",
               "The three SPEF files are one extraction, because the kit has a single set of extraction rules.",
               "Every corner reads the same parasitics, and only the Liberty differs.",
               ""]

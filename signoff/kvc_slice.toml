@@ -1,10 +1,10 @@
-# Sign-off of kvc_slice release 1.4, flat, in ASAP7, at the 1.0 GHz grade: the functional ECO on the
-# 1.3 layout. The same layout is signed off at the 1.15 GHz grade by signoff/kvc_slice_1150.toml.
+# Sign-off of kvc_slice release 1.5, flat, in ASAP7, at the 1.0 GHz grade. The same layout is signed
+# off at the 1.15 GHz grade by signoff/kvc_slice_1150.toml.
 include = ["signoff/kvc_slice.limits.toml", "signoff/kvc_slice.power.toml", "signoff/kvc_slice_common.toml"]
-name = "kvc_slice-1.4"
-design = "$eco/design.json"
+name = "kvc_slice-1.5"
+design = "design.json"
 
-# Targets of release 1.4 at 1.0 GHz, those of release 1.3
+# Targets of release 1.5 at 1.0 GHz, those of releases 1.3 and 1.4
 [[goal]]
 figure = "power_mw"
 max = 80.0

@@ -1,11 +1,11 @@
-# Sign-off of kvc_slice release 1.4, flat, in ASAP7, at the 1.15 GHz grade: the layout that
+# Sign-off of kvc_slice release 1.5, flat, in ASAP7, at the 1.15 GHz grade: the layout that
 # signoff/kvc_slice.toml signs off at 1.0 GHz, with the grade's period, port budgets, macro power
 # and drop limit, and the bench, gate-level runs and workload at the grade's period.
 include = ["signoff/kvc_slice_1150.limits.toml", "signoff/kvc_slice.power.toml", "signoff/kvc_slice_common.toml"]
-name = "kvc_slice_1150-1.4"
-design = "$eco/design_1150.json"
+name = "kvc_slice_1150-1.5"
+design = "build/design_1150.json"
 
-# Targets of release 1.4 at 1.15 GHz, those of release 1.3. The power bar is the energy a cycle of release 1.2's
+# Targets of release 1.5 at 1.15 GHz, those of releases 1.3 and 1.4. The power bar is the energy a cycle of release 1.2's
 # 80 mW target at 1.0 GHz, 80 x 1.15 = 92 mW.
 [[goal]]
 figure = "power_mw"

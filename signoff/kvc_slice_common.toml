@@ -1,38 +1,35 @@
-# Sign-off of kvc_slice release 1.4, flat, in ASAP7: what the configurations of both speed grades
+# Sign-off of kvc_slice release 1.5, flat, in ASAP7: what the configurations of both speed grades
 # share. Each grade's configuration includes this file with the specification's limits of its own
-# name, and names its modes and its goals. Release 1.4 is a functional ECO on the routed layout of
-# release 1.3, which make rebuilds from its release commit; the netlist is the patched RTL's.
+# name, and names its modes and its goals.
 
 [vars]
-eco = "build/eco"
-layout = "build/eco/pnr/results"
+layout = "build/pnr/results"
 start = "build/release-1.3/src/build/pnr/results"
 
 [files]
-synth = "$eco/synth/kvc_slice.v"
+synth = "build/synth/kvc_slice.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
-# Every cell of 1.3 stays where it was. The ECO removes the gates that its new cones left without
-# loads, and adds spare cells.
+# A new layout with the ports, pins and outline of releases 1.3 and 1.4, which make rebuilds from
+# the 1.3 release commit
 [frozen]
 start = "$start/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["spare_*", "_074292_", "_074293_", "_084642_", "_084652_", "_084654_", "_084656_", "rebuffer28"]
-reason = "a functional ECO of the test access on the 1.3 layout: the TAP cones that the patch replaces lose seven gates (_074292_, _074293_, _084642_, _084652_, _084654_, _084656_ and rebuffer28, listed by flow/eco_function.tcl in eco_function_cells.rpt), and 54 groups of spare cells come in, each with a flop whose clock is tied low, off the tree and out of the chains"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.5 is laid out again from its RTL and drops in for 1.3 and 1.4 at the ports, pins and outline; its placement and clock tree are new"
 
 # SRAM macros, simulated by our own models, because the kit's OR each write into the old word
 [[macro]]
 name = "fakeram_256x64"
-model = ["$eco/src/tb/kvc_fault_pkg.sv", "$eco/src/tb/models/fakeram_256x64.sv"]
+model = ["tb/kvc_fault_pkg.sv", "tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["$eco/src/tb/kvc_fault_pkg.sv", "$eco/src/tb/models/fakeram_256x128.sv"]
+model = ["tb/kvc_fault_pkg.sv", "tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["$eco/src/tb/kvc_fault_pkg.sv", "$eco/src/tb/models/fakeram7_256x32.sv"]
+model = ["tb/kvc_fault_pkg.sv", "tb/models/fakeram7_256x32.sv"]
 
 # Scan
 [[inserted]]
@@ -75,7 +72,7 @@ reason = "BIST result fields, held still from before done rises and read by TCK 
 # The power grid's bump sources in signoff/kvc_slice.power.toml come from the layout
 [[rebuilt]]
 committed = "signoff/kvc_slice.power.toml"
-built = "$start/power_sources.toml"
+built = "$layout/power_sources.toml"
 
 # Outline at RTL freeze: the core is 240.624 x 150.39 um (1.6 to 1), sized for 53% utilization
 [[goal]]
@@ -88,8 +85,8 @@ figure = "core_height_um"
 min = 150.3
 max = 150.4
 
-# Release 1.3 may fill up to 55% of the fixed core with the repair that 869 ps asks, and 1.4 keeps
-# that bar with its new cells and spares
+# The layout may fill up to 55% of the fixed core with the repair that 869 ps asks, its spares
+# included
 [[goal]]
 figure = "utilisation_pct"
 min = 52.0
@@ -98,44 +95,44 @@ max = 55.0
 # The project's own checks on the placement
 [[fault]]
 patch = "tests/cases/faults/outline_target.patch"
-command = "env CHECK_DEF=build/release-1.3/src/build/pnr/results/4_3_place.def CHECK_REPORT=build/fault-floorplan.rpt openroad -no_splash -exit scripts/check_floorplan.tcl"
+command = "env CHECK_DEF=build/pnr/results/4_3_place.def CHECK_REPORT=build/fault-floorplan.rpt openroad -no_splash -exit scripts/check_floorplan.tcl"
 says = "FAIL outline"
-needs = ["build/release-1.3/src/build/pnr/results/4_3_place.def"]
+needs = ["build/pnr/results/4_3_place.def"]
 
 [[fault]]
 patch = "tests/cases/faults/utilization_target.patch"
-command = "env CHECK_DEF=build/release-1.3/src/build/pnr/results/4_3_place.def CHECK_REPORT=build/fault-floorplan.rpt openroad -no_splash -exit scripts/check_floorplan.tcl"
+command = "env CHECK_DEF=build/pnr/results/4_3_place.def CHECK_REPORT=build/fault-floorplan.rpt openroad -no_splash -exit scripts/check_floorplan.tcl"
 says = "FAIL utilization"
-needs = ["build/release-1.3/src/build/pnr/results/4_3_place.def"]
+needs = ["build/pnr/results/4_3_place.def"]
 
 # The project's own checks on the final layout, each shown to fail on a planted fault
 [[fault]]
 name = "chain_cell_skipped"
-build = "python3 tests/cases/faults/skip_scan_cell.py build/eco/pnr/results/6_final.v build/eco/pnr/results/chains.json"
-command = "python3 scripts/check_chains.py --netlist build/eco/pnr/results/6_final.v --chains build/eco/pnr/results/chains.json"
+build = "python3 tests/cases/faults/skip_scan_cell.py build/pnr/results/6_final.v build/pnr/results/chains.json"
+command = "python3 scripts/check_chains.py --netlist build/pnr/results/6_final.v --chains build/pnr/results/chains.json"
 says = "FAIL chain 5"
-needs = ["build/eco/pnr/results/6_final.v", "build/eco/pnr/results/chains.json"]
+needs = ["build/pnr/results/6_final.v", "build/pnr/results/chains.json"]
 
 [[fault]]
 name = "shift_cell_skipped"
-build = "python3 tests/cases/faults/skip_scan_cell.py build/eco/pnr/results/6_final.v build/eco/pnr/results/chains.json"
-command = "python3 scripts/scan_shift_sim.py --netlist build/eco/pnr/results/6_final.v --chains build/eco/pnr/results/chains.json --work build/fault-shift"
+build = "python3 tests/cases/faults/skip_scan_cell.py build/pnr/results/6_final.v build/pnr/results/chains.json"
+command = "python3 scripts/scan_shift_sim.py --netlist build/pnr/results/6_final.v --chains build/pnr/results/chains.json --work build/fault-shift"
 says = "FAIL flush chain 5"
-needs = ["build/eco/pnr/results/6_final.v", "build/eco/pnr/results/chains.json"]
+needs = ["build/pnr/results/6_final.v", "build/pnr/results/chains.json"]
 
 [[fault]]
 name = "slvt_everywhere"
-build = "sed -i 's/_ASAP7_75t_R /_ASAP7_75t_SL /' build/eco/pnr/results/6_final.def"
-command = "tclsh scripts/vt_mix.tcl build/eco/pnr/results/6_final.def 25"
+build = "sed -i 's/_ASAP7_75t_R /_ASAP7_75t_SL /' build/pnr/results/6_final.def"
+command = "tclsh scripts/vt_mix.tcl build/pnr/results/6_final.def 25"
 says = "vt_mix: FAIL"
-needs = ["build/eco/pnr/results/6_final.def"]
+needs = ["build/pnr/results/6_final.def"]
 
 [[fault]]
 name = "chain_cells_swapped"
-build = "python3 tests/cases/faults/swap_chain_cells.py build/eco/pnr/results/6_final.v build/eco/pnr/results/chains.json build/eco/pnr/results/6_final.v"
-command = "python3 scripts/chain_description.py --netlist build/eco/pnr/results/6_final.v --def build/eco/pnr/results/6_final.def --chains build/eco/pnr/results/chains.json --out build/fault-chains/kvc_slice_chains.csv"
+build = "python3 tests/cases/faults/swap_chain_cells.py build/pnr/results/6_final.v build/pnr/results/chains.json build/pnr/results/6_final.v"
+command = "python3 scripts/chain_description.py --netlist build/pnr/results/6_final.v --def build/pnr/results/6_final.def --chains build/pnr/results/chains.json --out build/fault-chains/kvc_slice_chains.csv"
 says = "FAIL chain 3"
-needs = ["build/eco/pnr/results/6_final.v", "build/eco/pnr/results/6_final.def", "build/eco/pnr/results/chains.json"]
+needs = ["build/pnr/results/6_final.v", "build/pnr/results/6_final.def", "build/pnr/results/chains.json"]
 
 [[fault]]
 name = "start_not_release_1_3"
@@ -146,12 +143,12 @@ needs = ["build/release-1.3/src/build/pnr/results/6_final.def", "build/release-1
 
 [[fault]]
 patch = "tests/cases/faults/rd_valid_unreset.patch"
-command = "make eco-reset-x-rtl"
+command = "make reset-x-rtl"
 says = "reset X check of rtl: FAIL"
 
 [[fault]]
 name = "spare_group_removed"
-build = "python3 tests/cases/faults/remove_spare_group.py build/eco/pnr/results/6_final.def build/eco/pnr/results/6_final.def"
-command = "python3 scripts/check_spares.py --def build/eco/pnr/results/6_final.def"
+build = "python3 tests/cases/faults/remove_spare_group.py build/pnr/results/6_final.def build/pnr/results/6_final.def"
+command = "python3 scripts/check_spares.py --def build/pnr/results/6_final.def"
 says = "check_spares: FAIL"
-needs = ["build/eco/pnr/results/6_final.def"]
+needs = ["build/pnr/results/6_final.def"]
