@@ -65,21 +65,36 @@ $(PNR_RESULTS)/kvc_slice_%.lib: $(call pnr_stamp,views_%)
 		NUM_CORES=$(PNR_THREADS) \
 		$(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit -log $(PNR_LOGS)/views_$*.log flow/views.tcl
 
-# Each mode's constraints at each speed grade on the final layout, for the hand-off set
+# Each mode's constraints at each speed grade on the final layout, for the hand-off set, one
+# session a mode and grade
 HANDOFF_SDC_GRADES := 1000 1150
 HANDOFF_SDC_MODES := func shift capture bist
-grade_func_sdc = constraints/func$(if $(filter 1150,$(1)),_1150).sdc
+mode_grade_sdc = constraints/$(1)$(if $(filter 1150,$(2)),_1150).sdc
 HANDOFF_SDC_FILES := $(foreach grade,$(HANDOFF_SDC_GRADES),$(foreach mode,$(HANDOFF_SDC_MODES),$(PNR_RESULTS)/6_final_$(mode)_$(grade).sdc))
 
 define handoff_sdc_rule
-$(foreach mode,$(HANDOFF_SDC_MODES),$(PNR_RESULTS)/6_final_$(mode)_$(1).sdc) &: $(call pnr_stamp,sdc_$(1))
-	@mkdir -p $(PNR_REPORTS)/sdc_$(1) $(PNR_LOGS)
-	RESULTS_DIR=$(PNR_RESULTS) REPORTS_DIR=$(PNR_REPORTS)/sdc_$(1) SDC_FILE=$(call grade_func_sdc,$(1)) SDC_GRADE=$(1) \
-		NUM_CORES=$(PNR_THREADS) $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit -log $(PNR_LOGS)/sdc_$(1).log \
-		flow/handoff_sdc.tcl
+$$(eval $$(call stamp_rule,sdc_$(1)_$(2),$(PNR_RESULTS)/6_final.def $(PNR_RESULTS)/6_final.spef $(PNR_COMMON) flow/handoff_sdc.tcl,$(PNR_THREADS)))
+$(PNR_RESULTS)/6_final_$(1)_$(2).sdc: $(call pnr_stamp,sdc_$(1)_$(2))
+	@mkdir -p $(PNR_REPORTS)/sdc_$(1)_$(2) $(PNR_LOGS)
+	RESULTS_DIR=$(PNR_RESULTS) REPORTS_DIR=$(PNR_REPORTS)/sdc_$(1)_$(2) SDC_FILE=$(call mode_grade_sdc,$(1),$(2)) \
+		SDC_MODE=$(1) SDC_GRADE=$(2) NUM_CORES=$(PNR_THREADS) $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit \
+		-log $(PNR_LOGS)/sdc_$(1)_$(2).log flow/handoff_sdc.tcl
 endef
-$(foreach grade,$(HANDOFF_SDC_GRADES),$(eval $(call stamp_rule,sdc_$(grade),$(PNR_RESULTS)/6_final.def $(BACKEND_COMMON) flow/handoff_sdc.tcl,$(PNR_THREADS))))
-$(foreach grade,$(HANDOFF_SDC_GRADES),$(eval $(call handoff_sdc_rule,$(grade))))
+$(foreach grade,$(HANDOFF_SDC_GRADES),$(foreach mode,$(HANDOFF_SDC_MODES),$(eval $(call handoff_sdc_rule,$(mode),$(grade)))))
+
+# The reference check refusing the BIST constraints of the finish stage's session, whose
+# reference register BIST mode gates off on this layout
+.PHONY: handoff-sdc-fault
+handoff-sdc-fault: $(PNR_RESULTS)/6_final_bist.sdc
+	@mkdir -p $(PNR_REPORTS)/sdc_fault
+	@status=0; RESULTS_DIR=$(PNR_RESULTS) REPORTS_DIR=$(PNR_REPORTS)/sdc_fault SDC_FILE=$(PNR_RESULTS)/6_final_bist.sdc \
+		SDC_MODE=bist SDC_GRADE=fault NUM_CORES=$(PNR_THREADS) $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit \
+		-log $(PNR_LOGS)/sdc_fault.log flow/handoff_sdc.tcl > /dev/null 2>&1 || status=$$?; \
+		rm -f $(PNR_RESULTS)/6_final_bist_fault.sdc.part $(PNR_RESULTS)/6_final_bist_fault.sdc; \
+		grep "handoff_sdc: reference register" $(PNR_LOGS)/sdc_fault.log || true; \
+		if [ $$status -eq 0 ] || ! grep -q "handoff_sdc: reference register .* has no clock in bist mode" $(PNR_LOGS)/sdc_fault.log; then \
+			echo "hand-off SDC with a gated reference register: not caught"; exit 1; fi; \
+		echo "hand-off SDC with a gated reference register: caught"
 
 .PHONY: cts route eco finish gds views handoff-sdc handoff
 cts: $(PNR_RESULTS)/5_1_cts.def
