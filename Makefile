@@ -521,6 +521,7 @@ signoff: release-1.3 finish gds views handoff-sdc $(FINAL_CHAINS) $(DESIGN_1150)
 	$(SUB_MAKE) shift-power SHIFT_POWER_NETLIST=$(RELEASE_1_3_RESULTS)/6_final.v SHIFT_POWER_DIR=$(BUILD)/shift-power-1.3
 	$(SUB_MAKE) handoff-set
 	$(SUB_MAKE) handoff-set-fault
+	$(SUB_MAKE) handoff-sdc-fault
 
 clean-ci:
 	rm -rf $(BUILD)/ci-run $(BUILD)/ci-bench $(BUILD)/ci-equiv $(BUILD)/ci-early $(BUILD)/ci-place $(BUILD)/ci-pnr

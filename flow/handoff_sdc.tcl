@@ -1,19 +1,34 @@
-# Each mode's constraints of one speed grade on the final kvc_slice, for the hand-off set
+# One mode's constraints at one speed grade on the final kvc_slice, for the hand-off set
 #
-# SDC_FILE names the grade's functional constraints (constraints/func.sdc or func_1150.sdc), and
-# the test modes follow its grade. The files are written as the finish stage writes the flow's
-# own, with the tree's propagated clocks, under the grade's name (SDC_GRADE).
+# SDC_FILE names the mode's own file (constraints/bist_1150.sdc, say), and the result goes to
+# 6_final_MODE_GRADE.sdc (SDC_MODE, SDC_GRADE). Each mode is read in a session of its own, as
+# sign-off reads it. With several modes loaded, the port budgets' reference register is chosen
+# from every mode's clock arrivals, and in one layout it was a register that BIST mode gates off.
 
 source [file join [file dirname [info script]] setup.tcl]
-source [file join $flow_dir backend_setup.tcl]
-if {![info exists ::env(SDC_GRADE)]} {
-    error "handoff_sdc: SDC_GRADE is not set"
+foreach name {SDC_MODE SDC_GRADE} {
+    if {![info exists ::env($name)]} {
+        error "handoff_sdc: $name is not set"
+    }
 }
-load_design $::env(RESULTS_DIR)/6_final.def
-load_test_modes
-reload_constraints
 
-foreach mode [concat func $::env(TEST_MODES)] {
-    write_sdc -mode $mode $::env(RESULTS_DIR)/6_final_${mode}_$::env(SDC_GRADE).sdc
+# The budgets count from the tree, on the extracted wires
+set ::clock_tree_built 1
+load_design $::env(RESULTS_DIR)/6_final.def
+read_spef $::env(RESULTS_DIR)/6_final.spef
+read_sdc $::env(SDC_FILE)
+
+# Every reference register of a port budget must be clocked in this mode
+set out $::env(RESULTS_DIR)/6_final_$::env(SDC_MODE)_$::env(SDC_GRADE).sdc
+write_sdc $out.part
+set channel [open $out.part]
+set references [lsort -unique [regexp -all -inline -- {-reference_pin \[get_pins \{[^\}]+\}\]} [read $channel]]]
+close $channel
+foreach reference $references {
+    regexp {\{([^\}]+)\}} $reference -> name
+    if {![llength [get_property [get_pins $name] clocks]]} {
+        error "handoff_sdc: reference register $name has no clock in $::env(SDC_MODE) mode"
+    }
 }
-puts "handoff_sdc: wrote [llength [concat func $::env(TEST_MODES)]] modes of grade $::env(SDC_GRADE) from $::env(SDC_FILE)"
+file rename -force $out.part $out
+puts "handoff_sdc: wrote $out from $::env(SDC_FILE), [llength $references] reference registers, each clocked"

@@ -13,8 +13,8 @@ import sys
 TOP = "kvc_slice"
 CORNERS = [("slow", "SS"), ("typical", "TT"), ("fast", "FF")]
 MODES = ["func", "shift", "capture", "bist"]
-# Speed grades: the name's suffix, the grade and the core clock's period in ns
-GRADES = [("1000", "1.0 GHz", 1.0), ("1150", "1.15 GHz", 0.869)]
+# Speed grades: the name's suffix, the grade and the core clock's period in ps, the SDC's unit
+GRADES = [("1000", "1.0 GHz", 1000.0), ("1150", "1.15 GHz", 869.0)]
 # Mode: the clock whose period the SDC must hold at the grade's, where the mode runs at it
 GRADE_CLOCK = {"func": "clk", "capture": "clk", "bist": "clk"}
 
@@ -90,9 +90,9 @@ def check_grades(results):
             found = re.findall(r"^create_clock\s+-name\s+" + clock + r"\s+-period\s+([0-9.]+)", text, flags=re.M)
             if len(found) != 1:
                 raise Failure(f"{path} has {len(found)} create_clock lines for {clock}, not 1")
-            if abs(float(found[0]) - period) > 1e-4:
-                raise Failure(f"{path} clocks {clock} at {found[0]} ns, not the {grade} grade's {period} ns")
-            lines.append(f"{TOP}_{mode}_{suffix}.sdc: {clock} at {float(found[0]):.3f} ns, the {grade} grade")
+            if abs(float(found[0]) - period) > 0.01:
+                raise Failure(f"{path} clocks {clock} at {found[0]} ps, not the {grade} grade's {period:.0f} ps")
+            lines.append(f"{TOP}_{mode}_{suffix}.sdc: {clock} at {float(found[0]):.0f} ps, the {grade} grade")
     return lines
 
 
