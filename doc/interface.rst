@@ -341,7 +341,9 @@ as follows:
   continues, and its result stays readable.
 
 A start is pending from the Update-DR that accepts it until the core takes it, which needs ``clk``
-running and the core out of reset. If TMS takes the TAP to Test-Logic-Reset while a start is
+running and the core out of reset. The TAP accepts it at the falling edge of ``tck`` in Update-DR,
+and with ``clk`` running and the core out of reset both readies fall within 5 ``clk`` cycles after
+that edge, whatever ``tck`` does afterwards. If TMS takes the TAP to Test-Logic-Reset while a start is
 pending, the start is either taken exactly once or dropped, and no other outcome is allowed. This
 release always takes it: Test-Logic-Reset clears the instruction but not the pending start, so BIST
 runs once when the core is able to take it. In both outcomes the status reads "not run",
@@ -351,7 +353,9 @@ later start is accepted as usual once the status no longer reads "running".
 Test access port
 ================
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. The IR captures ``0101``.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. The IR captures ``0101``. A new
+instruction takes effect at the rising edge of ``tck`` that leaves Update-IR, before any
+Capture-DR can use it, and USER_BIST acts at the falling edge in Update-DR.
 
 .. list-table::
    :header-rows: 1
@@ -446,16 +450,18 @@ the IDCODE are not:
    * - 1.1 to 1.3
      - bit 23 is 1
      - ``0x14B56001``
-   * - 1.4
+   * - 1.4 and 1.5
      - bits 23 to 20 are ``1011``
      - ``0x24B56001``
 
 Release 1.0 took the start from bit 0, which captures the low bit of the result, so every scan
 there had to shift exactly 24 bits. Releases 1.1 to 1.3 start on any scan whose last bit is 1,
 which includes a read with ``tdi`` undriven. The IDCODE's version field (bits 31 to 28) tells 1.4
-apart from them. A 24-bit start word of ``0xB00001`` starts BIST on every release, and a 24-bit
-read of zeros is safe on all of them. The old start words ``0x800000`` and ``0x000001`` do not
-start 1.4.
+and 1.5 apart from them. A 24-bit start word of ``0xB00001`` starts BIST on every release, and a
+24-bit read of zeros is safe on all of them. The old start words ``0x800000`` and ``0x000001`` do
+not start 1.4 or 1.5. Releases up to 1.4 take the start at the rising edge of ``tck`` that leaves
+Update-DR, so a start there waits while ``tck`` is stopped in Update-DR. A pattern that clocks on
+to Run-Test/Idle after the start scan starts every release.
 
 Memory BIST
 ===========

@@ -244,8 +244,10 @@ every USER_BIST read of every test.
 Earlier releases took the start from other bits, as the interface specification lists under
 Test access port, Earlier releases. Release 1.0 started on bit 0, so every scan there had to shift
 exactly 24 bits, and releases 1.1 to 1.3 start on a last bit of 1, which includes a read with
-``tdi`` undriven, since the standard puts a pull-up on it. The IDCODE version tells 1.4 apart. A
-program that must run on any release starts BIST with ``0xB00001`` and reads with 24 zeros. Note
+``tdi`` undriven, since the standard puts a pull-up on it. The IDCODE version tells 1.4 and 1.5
+apart. A program that must run on any release starts BIST with ``0xB00001``, clocks on to
+Run-Test/Idle, since releases up to 1.4 take the start at the rising edge that leaves Update-DR,
+and reads with 24 zeros. Note
 that SVF repeats the last TDI of a scan of the same length, so a read that follows a start must
 give its zeros explicitly (``SDR 24 TDI (000000)``), or it sends the start again.
 
@@ -393,9 +395,11 @@ the idle figure as ``FIGURE bist_cycles 11271``. When a start meets traffic, the
 waits for the macro accesses already taken, and ``bist`` checks that case with ``rd_ready`` low
 and a beat 0 pending.
 
-Through the TAP, the result reads pass 566 TCK cycles after the rising edge into Update-DR of the
-start scan. A pattern can therefore wait 600 cycles in Run-Test/Idle and read once (the simulation
-needed 563 there), or it can poll. Reads during a run return 1 and don't disturb it, and a start
+Through the TAP at 1.0 GHz, with TCK at 20 ns and idle ports, the result reads pass at the
+Capture-DR whose rising edge out of Capture-DR comes 567 TCK cycles after the rising edge into
+Update-DR of the start scan. That is a wait of 563 cycles in Run-Test/Idle before Select-DR, and
+one cycle less reads 1. A pattern can therefore wait 600 cycles in Run-Test/Idle and read once, or
+it can poll. Reads during a run return 1 and don't disturb it, and a start
 during a run is ignored (``bist``).
 
 Resets during a run
@@ -443,6 +447,18 @@ failing run, and a fault in another macro at another address is in place for it,
 be that second failure whole. A last case pulses ``trst_n`` after Test-Logic-Reset, which may drop
 the start (in 1.4 it does), and a start then runs as usual. In every test the bench counts the
 runs it sees at the readies, and an assertion fails a second run from one accepted start scan.
+
+``tap_stop`` stops TCK at 0 straight after its falling edge in Update-DR of a start scan and keeps
+``clk`` running for 500 or 3,000 cycles. The run must begin while TCK is stopped, with both
+readies low by the 5th rising ``clk`` edge after that TCK edge. The RTL lowers them at the 4th (two
+synchronizer edges, the start at the 3rd, the ports held from the 4th), and the bound allows one
+more for a request that the synchronizer's first stage misses. The test runs from the bench's
+phase of TCK against ``clk`` and from random ones, with idle ports and in traffic, then restarts
+TCK to Run-Test/Idle, reads pass and counts one run. It prints the latest and earliest edges as
+``FIGURE tap_stop_ready_cycles 4`` and ``FIGURE tap_stop_ready_least_cycles 4`` (in traffic a
+ready can already be low for the traffic, from edge 1). An RTL that takes the start at the rising
+edge leaving Update-DR fails every case with ``0 BIST runs in 500 clk cycles after the falling tck
+edge in Update-DR``.
 Another fails any status capture whose failure fields are not 0 with a result other than 3. An RTL
 whose acknowledge is cleared by the core reset ran twice in the case with the second reset, and one
 that shows the failure fields during a pending start failed with
@@ -603,7 +619,7 @@ proves on the final layout's netlist that no macro is enabled while ``scan_en`` 
 ``scan_en`` to 1, leaves every other input and every register unknown, and runs the timer's
 three-valued simulation through the cells. Each macro's ``ce_in`` and ``we_in`` must come out 0,
 which then holds for every state and input, and each must come out unknown with ``scan_en`` at 0,
-so that a tied-off pin can't pass. On the 1.4 layout it reports
+so that a tied-off pin can't pass. On the 1.5 layout it reports
 ``PASS 22 enable pins of 11 macros are 0 whenever scan_en is 1``. ``make scan-quiet-proof-fault``
 runs it on the 1.3 layout, where all 22 pins come out unknown, and passes only if it fails there.
 The proof covers the logic, not the timing: ``scan_en`` must still settle before the next clock
@@ -631,9 +647,9 @@ of the reset synchronizer's first stage. The shift simulation uses this cycle.
    * - 9.5 ns
      - ``scan_out`` is strobed
 
-Chain 8 begins with the TAP. Its positions 1 and 2 (``u_tap.tdo`` and ``u_tap.tdo_en``) shift on
-the falling edge of ``tck``, positions 3 to 60 (the rest of the TAP, the bridge and its
-synchronizers) on the rising edge of ``tck``, and positions 61 to 1,047 on the rising edge of
+Chain 8 begins with the TAP. Its positions 1 to 3 (the bridge's start request, ``u_tap.tdo`` and
+``u_tap.tdo_en``) shift on the falling edge of ``tck``, positions 4 to 60 (the rest of the TAP,
+the bridge and its synchronizers) on the rising edge of ``tck``, and positions 61 to 1,047 on the rising edge of
 ``clk``. Every other chain shifts on the rising edge of ``clk`` alone. Because the two clocks
 share one waveform in shift, each chain moves one cell per cycle whatever the edge. A bit applied
 at ``scan_in`` in the low phase is taken at the next rising edge by a chain that starts with a
@@ -668,8 +684,8 @@ follows its functional enable, which comes from scan cells.
 
 ``trst_n`` can stay low, since ``test_mode`` holds it off. ``rst_n`` is an ordinary input of the
 reset synchronizer's first stage (``u_reset_sync.u_sync.first_stage``) and must stay steady
-through the capture. ``chains.json`` marks eight synchronizer first stages, six on ``tck`` in
-chain 8, the reset synchronizer's in chain 1 and the BIST request's in chain 7. Each is followed
+through the capture. ``chains.json`` marks eight synchronizer first stages, six on ``tck`` and the
+BIST request's in chain 8, and the reset synchronizer's in chain 7. Each is followed
 in its chain by its own second stage, and no chain ends on one. Every timing mode holds
 ``scan_en`` constant, so its delay through the buffer tree is not timed. We change ``scan_en``
 only while the clocks are low and leave a full 10 ns shift period before the next clock edge.
@@ -702,10 +718,11 @@ Mutants the testbench can't catch
 =================================
 
 The sign-off mutant check runs the whole testbench on mutants drawn from the RTL. Two survivors
-of its default draw on the RTL of release 1.4 at the 1.0 GHz grade change nothing that the
+of its default draw on the RTL of release 1.5 at the 1.0 GHz grade change nothing that the
 interface specification defines, so a test that caught them would test the RTL rather than the
 specification. Both stay open, and the check's bars leave room for them. They are the mutants 12
-and 93 of the 1.2 and 1.3 draws, which the new lines of 1.4 have renumbered.
+and 93 of the 1.2 and 1.3 draws, which the new lines of 1.4 have renumbered, and 1.5 draws the
+same mutants as 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -741,7 +758,9 @@ that waits out a core reset is launched in the first cycle after it, though, and
 compare two cycles after the reset then lands inside the run. ``start_pending`` catches it with
 ``start pending in a core reset: BIST result 3, expected 2``.
 
-Five mutants of the 1.4 draw fall in the lines that changed, and all five are caught. Mutant 7
+Five mutants of the draw fall in the lines that release 1.4 changed, and all five are caught.
+None falls on the clock edge of the start request, which release 1.5 changed, and ``tap_stop`` is
+the test that tells the two edges apart. Mutant 7
 holds bit 23 of the TAP's shift register at 1, so the start code can't form, and mutant 12 keeps
 the bridge's acknowledge in its reset branch, so a start repeats. Mutants 10, 25 and 90 change a
 collar's ``pin_ce`` or ``pin_we`` so that its macro loses its accesses in function, and the first
