@@ -3,6 +3,9 @@
 include = ["signoff/kvc_slice.limits.toml", "signoff/kvc_slice.power.toml", "signoff/kvc_slice_common.toml"]
 name = "kvc_slice-1.5"
 design = "design.json"
+# The clocks check's constraint audit of one mode took 60 to 67 minutes on the 1.5 layout with
+# both grades' runs side by side, against the tool's time-out of 60, so every time-out is doubled
+patience = 2
 
 # Targets of release 1.5 at 1.0 GHz, those of releases 1.3 and 1.4
 [[goal]]

@@ -4,6 +4,9 @@
 include = ["signoff/kvc_slice_1150.limits.toml", "signoff/kvc_slice.power.toml", "signoff/kvc_slice_common.toml"]
 name = "kvc_slice_1150-1.5"
 design = "build/design_1150.json"
+# The clocks check's constraint audit of one mode took 60 to 67 minutes on the 1.5 layout with
+# both grades' runs side by side, against the tool's time-out of 60, so every time-out is doubled
+patience = 2
 
 # Targets of release 1.5 at 1.15 GHz, those of releases 1.3 and 1.4. The power bar is the energy a cycle of release 1.2's
 # 80 mW target at 1.0 GHz, 80 x 1.15 = 92 mW.
