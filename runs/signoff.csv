@@ -71,6 +71,24 @@ kvc_slice-1.4,setup_slack_ns,0.102105
 kvc_slice-1.4,synth_cells,50648
 kvc_slice-1.4,timed_endpoints,141910
 kvc_slice-1.4,wire_length_um,781221
+kvc_slice-1.5,bench_bist_cycles,11271
+kvc_slice-1.5,bench_passthrough_cycles,2
+kvc_slice-1.5,bench_read_after_write_cycles,4
+kvc_slice-1.5,bench_read_vectors_per_kcycle,250
+kvc_slice-1.5,bench_tap_stop_ready_cycles,4
+kvc_slice-1.5,bench_tap_stop_ready_least_cycles,4
+kvc_slice-1.5,bench_tap_stop_traffic_ready_cycles,4
+kvc_slice-1.5,bench_tap_stop_traffic_ready_least_cycles,1
+kvc_slice-1.5,bench_write_vectors_per_kcycle,250
+kvc_slice-1.5,cell_area_um2,11432
+kvc_slice-1.5,core_area_um2,36187.4
+kvc_slice-1.5,die_area_um2,37895.3
+kvc_slice-1.5,hold_slack_ns,0.014149
+kvc_slice-1.5,period_ns,1
+kvc_slice-1.5,power_mw,78.7458
+kvc_slice-1.5,setup_slack_ns,0.119705
+kvc_slice-1.5,synth_cells,50644
+kvc_slice-1.5,wire_length_um,767776
 kvc_slice-eco,bench_bist_cycles,11271
 kvc_slice-eco,bench_passthrough_cycles,2
 kvc_slice-eco,bench_read_after_write_cycles,4
@@ -125,3 +143,21 @@ kvc_slice_1150-1.4,setup_slack_ns,0.029104
 kvc_slice_1150-1.4,synth_cells,50648
 kvc_slice_1150-1.4,timed_endpoints,141910
 kvc_slice_1150-1.4,wire_length_um,781221
+kvc_slice_1150-1.5,bench_bist_cycles,11271
+kvc_slice_1150-1.5,bench_passthrough_cycles,2
+kvc_slice_1150-1.5,bench_read_after_write_cycles,4
+kvc_slice_1150-1.5,bench_read_vectors_per_kcycle,250
+kvc_slice_1150-1.5,bench_tap_stop_ready_cycles,4
+kvc_slice_1150-1.5,bench_tap_stop_ready_least_cycles,4
+kvc_slice_1150-1.5,bench_tap_stop_traffic_ready_cycles,3
+kvc_slice_1150-1.5,bench_tap_stop_traffic_ready_least_cycles,1
+kvc_slice_1150-1.5,bench_write_vectors_per_kcycle,250
+kvc_slice_1150-1.5,cell_area_um2,11432
+kvc_slice_1150-1.5,core_area_um2,36187.4
+kvc_slice_1150-1.5,die_area_um2,37895.3
+kvc_slice_1150-1.5,hold_slack_ns,0.014149
+kvc_slice_1150-1.5,period_ns,0.869
+kvc_slice_1150-1.5,power_mw,90.3333
+kvc_slice_1150-1.5,setup_slack_ns,0.032873
+kvc_slice_1150-1.5,synth_cells,50644
+kvc_slice_1150-1.5,wire_length_um,767776
