@@ -9,15 +9,14 @@ edge. This note covers what the chip team needs beyond the interface specificati
 Views
 =====
 
-``make signoff`` builds the views of release 1.4 from the ECO's final layout
-(``build/eco/pnr/results``) and ``make handoff-set`` collects them in ``build/handoff/`` under the
-block's own names. The views of releases 1.0 to 1.3 are built from their release commits (see the
-README).
+``make signoff`` builds the views of release 1.5 from the final layout (``build/pnr/results``),
+and ``make handoff-set`` collects them in ``build/handoff/`` under the block's own names. The
+views of releases 1.0 to 1.4 are built from their release commits (see the README).
 The views are copied, not linked, so a later layout run cannot change a set that has been handed
 over. The last step, ``make handoff-set``, also writes the scan chain
 description and ``views.txt``, which lists every file with its size and SHA-256, the commit of the
-checkout and whether it had local changes, and the verdict of the sign-off report with whether
-that run read the same GDS and DEF. Each Liberty file is written in a session with one corner
+checkout and whether it had local changes, and the verdict of each grade's sign-off report with
+whether that run read the same GDS and DEF. Each Liberty file is written in a session with one corner
 loaded, from constraints without a driving cell, so that a corner's view never carries another
 corner's delays.
 
@@ -61,14 +60,23 @@ corner's delays.
      - ``make finish``
      - SS, TT, FF
      - the three files are one extraction, since the kit has a single set of extraction rules
-   * - SDC
-     - the block's constraints in each mode
-     - ``kvc_slice_func.sdc``, ``kvc_slice_shift.sdc``, ``kvc_slice_capture.sdc``,
-       ``kvc_slice_bist.sdc``
-     - ``make finish``
+   * - SDC, 1.0 GHz grade
+     - the block's constraints in each mode at 1000 ps
+     - ``kvc_slice_func_1000.sdc``, ``kvc_slice_shift_1000.sdc``, ``kvc_slice_capture_1000.sdc``,
+       ``kvc_slice_bist_1000.sdc``
+     - ``make handoff-sdc``
      - one file for each mode
-     - written for the block alone, with port delays counted from a register's clock pin inside
-       the block (``-reference_pin``)
+     - written for the block alone, each mode in a session of its own as sign-off reads it,
+       with port delays counted from a register's clock pin inside the block
+       (``-reference_pin``) that the mode clocks
+   * - SDC, 1.15 GHz grade
+     - the block's constraints in each mode at 869 ps
+     - ``kvc_slice_func_1150.sdc``, ``kvc_slice_shift_1150.sdc``, ``kvc_slice_capture_1150.sdc``,
+       ``kvc_slice_bist_1150.sdc``
+     - ``make handoff-sdc``
+     - one file for each mode
+     - the same. The two grades' shift files differ only in the bound on ``rst_n`` and
+       ``trst_n``, one core period
    * - scan chains
      - test pattern generation
      - ``kvc_slice_chains.csv``
@@ -94,7 +102,8 @@ The two scripts behind ``make handoff-set`` can be run by hand on any results fo
         --out build/handoff/kvc_slice_chains.csv
     python3 scripts/handoff_views.py --results build/pnr/results \
         --chains build/handoff/kvc_slice_chains.csv --out build/handoff \
-        --signoff-report build/signoff/kvc_slice-1.2/report.json
+        --signoff-report build/signoff/kvc_slice-1.5/report.json \
+        --signoff-report build/signoff/kvc_slice_1150-1.5/report.json
 
 Both stop with ``FAIL`` and a non-zero exit on a missing file. The chain description also fails
 when a chain cannot be traced through the netlist, when the DEF has a line it cannot read, or
@@ -331,7 +340,11 @@ The six sessions take about an hour on four threads.
      - 126.5
      - -1.0
 
-Every figure agrees within 2.7 ps. Each kind of figure leans one way at every corner: setup by
+Every figure agrees within 2.7 ps on that layout. On the 1.5 layout the check fails at SS:
+3,866 of the 10,364 figures of each period differ by more than 3 ps, worst -4.2 ps on ``rd_data``
+clock to output, with the Liberty later than the session, so chip timing from the views is
+pessimistic there by up to 4.2 ps. The cause is not found yet. On 1.3, each kind of figure leans
+one way at every corner: setup by
 +1.2 ps on average, hold by -1.7 ps and clock to output by -1.0 to -2.4 ps, as if the views' timer
 placed the clock 1 to 2 ps later behind the clock port than the session does. That and reading
 the tables linearly between their index points make up what is left. The negative setup and large
@@ -404,11 +417,11 @@ M1 rails through M5 to M7 straps (doubled over the macros) to 1.5 um M8 and M9 s
 pitch. The specification allows 3% static drop per rail at 1.25 times the peak workload's
 power, shared out with the levels above, so the block is held to 2.4% at the workload's power.
 
-Release 1.4 is a drop-in for release 1.3: the same outline, ports, pins and pin layers, the same
-placement of every 1.3 cell that it keeps and the same clock tree, which both of its sign-off
-runs hold it to against the rebuilt 1.3 layout, and the same function at every port and the same
-latencies. Only the test access changes (below), and the chain description is 1.3's. The static
-drop limit of 2.4% holds at each grade's own workload power.
+Release 1.5 drops in for releases 1.3 and 1.4 at the pins: the same outline, ports, pins, pin
+order and pin layers, which both of its sign-off runs hold it to against the rebuilt 1.3 layout,
+and the same function at every port and the same latencies. Its placement, clock tree and chain
+description are new, so test patterns must come from its own chain description. The static drop
+limit of 2.4% holds at each grade's own workload power.
 
 .. list-table::
    :header-rows: 1
@@ -418,19 +431,19 @@ drop limit of 2.4% holds at each grade's own workload power.
      - 32 slices
      - worst static drop VDD, VSS
    * - 1.15 GHz
-     - 91.22 mW (1.3: 91.29 mW)
-     - 2.92 W
-     - 1.50% worst rail
+     - 90.33 mW (1.4: 91.22 mW)
+     - 2.89 W
+     - 1.41% worst rail
    * - 1.0 GHz
-     - 79.52 mW (1.3: 79.58 mW)
-     - 2.54 W
-     - 1.31% worst rail
+     - 78.75 mW (1.4: 79.52 mW)
+     - 2.52 W
+     - 1.23% worst rail
 
 These figures are estimates, because the SRAMs' power rests on their typical-only Liberty and the
 specification's analysis figures (3.0, 5.0 and 2.0 mW a macro at 1.0 GHz, 34 mW in all, and
 scaled with the clock at 1.15 GHz, 39.1 mW), which count whether or not a macro is clocked.
-Leakage is 1.474 mW at TT and 1.883 mW at SS, 1.42 of it in the macros at their typical
-figure. The spare cells add about 0.5 uW at SS, and the ECO's Vt passes took more back.
+Leakage is 1.479 mW at TT and 1.911 mW at SS, 1.42 of it in the macros at their typical
+figure.
 
 Test
 ====
@@ -454,12 +467,15 @@ word that its release takes (the interface gives the rule of each):
    * - 1.1 to 1.3
      - ``0x14B56001``
      - ``0x800000``
-   * - 1.4
+   * - 1.4 and 1.5
      - ``0x24B56001``
      - ``0xB00000``
 
 ``0xB00001`` starts every release, and a read of 24 zeros starts none. From release 1.4 a scan
-whose last bits come from an undriven ``tdi`` (all ones) never starts BIST.
+whose last bits come from an undriven ``tdi`` (all ones) never starts BIST. Release 1.5 takes the
+start at the falling edge of TCK in Update-DR, so it starts with TCK stopped there, and 1.4 and
+earlier at the rising edge that leaves Update-DR. A program that clocks on to Run-Test/Idle after
+the start scan starts every release.
 
 From release 1.4 the SRAMs are quiet in scan shift: while ``scan_en`` is high no macro sees a clock
 edge with ``ce_in`` or ``we_in`` high, so shifting neither reads nor writes them. In 1.3 and before,
@@ -469,8 +485,9 @@ while ``clk`` is low, as ``scan_in`` does.
 Spare cells
 -----------
 
-Release 1.4 carries 54 groups of spare cells for later metal-only changes, on a 9 by 6 grid, so
-that every point of the standard-cell area lies within 30 um of a group (27.9 um at worst). Each
+From release 1.4 the block carries 54 groups of spare cells for later metal-only changes, on a 9
+by 6 grid, so that every point of the standard-cell area lies within 30 um of a group (27.5 um at
+worst in 1.5). Each
 group holds three inverters (one x2), NAND2, NOR2, AOI21, OAI21, AO22 (the kit has no two-input
 mux; with one of the group's inverters on its select it serves as one), a buffer and a plain
 DFFHQNx1 flop, with a TIELO and a TIEHI cell, all RVT. Their inputs are tied to the group's tie

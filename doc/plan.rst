@@ -1069,6 +1069,35 @@ The Liberty views' clock-to-output arcs now carry the block's on-chip derates, a
 hold arcs do, and the port comparison of the integration notes runs on every port at SS, TT and
 FF at both periods.
 
+Release 1.5
+===========
+
+IEEE 1149.1 updates a data register at the falling edge of TCK in Update-DR, and lets TCK stop at
+0 in any state. The bridge's start request took the rising edge that leaves Update-DR, so a tester
+that stopped TCK there never started BIST. In 1.5 the request is a falling-edge flop with the same
+terms (``kvc_tap_bridge``). Its inputs come from rising-edge flops of the TAP half a TCK period
+earlier, and it crosses to ``clk`` through the same two-flop synchronizer, so the crossing and its
+constraints stay as they were. The instruction register keeps the rising edge that leaves
+Update-IR, because nothing at the pins depends on a new instruction before the next Capture-DR.
+
+A falling-edge scan cell must stand at the head of its chain, ahead of the rising-edge cells, and
+the stitch puts it there by placement. An ECO on the routed 1.4 layout could not move the request
+to the head of chain 8, so 1.5 is laid out again from its RTL, with the 1.4 changes folded into
+``rtl/`` and ``tb/``. The flow is 1.3's with two additions. The spare groups are placed at the
+start of the clock tree stage (``flow/eco_spares.tcl``), so that the tree and every repair work
+around them. Each grade's hand-off constraints are written one mode to a session
+(``flow/handoff_sdc.tcl``), because with every mode loaded the port budgets' reference register is
+chosen from the clock arrivals of all modes. On this layout the finish stage's BIST constraints
+named ``u_store.high_dense[155]``, whose clock gate BIST mode holds off. The flow's own BIST
+figures after a fresh load read wrong for the same reason until the next reload of the
+constraints, while sign-off reads each mode alone.
+
+The layout keeps the outline, ports, pins and pin order of 1.3 and 1.4, which both
+configurations' ``[frozen]`` tables hold against the rebuilt 1.3 layout. Its placement, clock tree
+and chain description are new. The ECO scripts and patches of 1.4 (``eco/``,
+``flow/eco_function.tcl``, ``flow/eco_patch.py``, ``tools/eco.mk``) are no longer part of the
+build, and run at commit ``721d2b7``.
+
 RTL freeze
 ==========
 
@@ -1079,9 +1108,11 @@ and the routed block fills 52.8% of its 240.62 by 150.39 um core. The outline no
 sign-off configuration as goals on the core's width and height, with utilization held between 52
 and 54%, so a run on a layout of another size fails.
 
-Three changes came after the freeze. Release 1.1 moved the USER_BIST start to bit 23, because a
+Five changes came after the freeze. Release 1.1 moved the USER_BIST start to bit 23, because a
 short status read after a fail started a new run, release 1.2 added the clock gates of the power
 section, each answering a line of 1.1's power breakdown, and release 1.3 reshaped the quantizer's
-group maximum for 869 ps, proved equal to 1.2's. The 1.2 netlist has 51,807 cells at
+group maximum for 869 ps, proved equal to 1.2's. Release 1.4 changed the test access (the start
+code, the IDCODE and the macro enables in shift), and release 1.5 moved the start request to the
+falling edge of TCK, each answering a case that a tester meets. The 1.2 netlist has 51,807 cells at
 synthesis (51,704 of logic), and its layout fills 53.4% of the same core, whose size the floorplan
 now takes as fixed.

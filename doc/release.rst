@@ -2,6 +2,105 @@
 kvc_slice releases
 ==================
 
+Release 1.5
+===========
+
+Release 1.5 takes a USER_BIST start at the falling edge of TCK in Update-DR, where IEEE 1149.1
+updates a data register, so BIST starts while TCK is stopped there. It is laid out again from its
+RTL, with the outline, ports, pins and pin order of 1.3 and 1.4, so it drops in for 1.4 at the
+pins. Its placement, clock tree and chain description are new.
+
+Changes
+-------
+
+- The bridge's start request is a falling-edge flop. With ``clk`` running and the core out of
+  reset, both readies fall within 5 ``clk`` cycles after the falling edge of TCK in Update-DR
+  (4 in simulation), whatever TCK does afterwards. In 1.4 the start waited for the rising edge
+  that leaves Update-DR.
+- A status read gives pass at the Capture-DR that ends 567 TCK cycles after the rising edge into
+  Update-DR of the start scan, at 1.0 GHz with TCK at 20 ns (a wait of 563 cycles in
+  Run-Test/Idle), as in 1.4.
+- The 1.4 changes are folded into ``rtl/`` and ``tb/``, the layout is built from synthesis, and
+  the spare groups are placed at the start of the clock tree stage. The 1.4 ECO's scripts and
+  patches are outside the build and run at ``721d2b7``.
+- The hand-off set carries each mode's SDC at each grade (``kvc_slice_MODE_1000.sdc`` and
+  ``kvc_slice_MODE_1150.sdc``), each written in a session of its own mode, and ``views.txt``
+  names the grade of each file.
+- The bench has ``tap_stop``, a start scan that stops TCK after the falling edge in Update-DR.
+- The specification corrects which vectors and responses a core reset drops, and states the
+  capture delay of a change in the core, what BIST keeps, the pass-through data while
+  ``pt_in_valid`` is low, when the readies are high, where a start's idle judgment is made and
+  bit 15 of a configuration packet.
+
+The recorded runs at ``4dd9131`` passed 27 checks at each grade and ended in ERROR on the four
+checks of the constraint audit, which ran past its time-out (``runs/010-tap-update.rst``). With
+``patience = 2`` those checks were started alone and had not finished when work stopped. No
+whole run with it has been made, so 1.5 is not signed off.
+
+Figures against 1.4
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.4 (``4f51c0e``)
+     - 1.5 at 1.0 GHz
+     - 1.5 at 1.15 GHz
+   * - setup at SS, hold at FF
+     - +102.1 / +29.1 ps, +12.3 ps
+     - +119.7 ps, +14.1 ps
+     - +32.9 ps, +14.1 ps
+   * - power at TT on the workload
+     - 79.52 / 91.22 mW
+     - 78.75 mW
+     - 90.33 mW
+   * - clock tree, registers, combinational cells
+     -
+     - 5.19, 10.63, 13.64 mW
+     - 5.96, 12.23, 15.69 mW
+   * - leakage at TT, at SS
+     - 1.474, 1.883 mW
+     - 1.479, 1.911 mW
+     - the same layout
+   * - static drop (worst rail)
+     - 1.31% / 1.50%
+     - 1.23%
+     - 1.41%
+   * - cells at synthesis, placed cells, utilization
+     - 50,648, 70,485, 54.0%
+     - 50,644, 72,114, 54.3%
+     - the same layout
+   * - SLVT cells, spare reach
+     - 2,866 (4.1%), 27.89 um
+     - 3,297 (4.6%), 27.54 um
+     - the same layout
+   * - mutants caught (all, control)
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+
+Open in 1.5
+-----------
+
+These are rows of ``signoff/pending``, each with its figure:
+
+- No whole sign-off run has passed every check (above).
+- Mutants 13 and 94 of the sign-off's draw survive. They change only what the interface leaves
+  free (test description, mutants the testbench can't catch).
+- ``scan_en`` reaches the macro enable gates untimed, since case analysis holds it in every
+  mode; the specification has it change only while the clocks are low.
+- The SRAMs have typical-only timing and power views and no layout, so their 56.45 mW of
+  90.33 mW at 1.15 GHz (49.29 of 78.75 mW at 1.0 GHz) is an estimate.
+- The Liberty views miss the 3 ps bar at SS: 3,866 of 10,364 figures of each period differ from
+  the timing session by more than 3 ps, worst -4.2 ps on ``rd_data`` clock to output, where 1.4
+  agreed within 2.7 ps. The cause is not found.
+- DRC runs in the sign-off's sampled windows; the router and ``check_drc`` found no violation on
+  the whole die.
+- Shift power barely moves from 1.3 (12.128 to 12.022 mW at TT), since the SRAM Liberty
+  charges every clock edge alike.
+- The three SRAM wrappers repeat their collar code.
+
 Release 1.4
 ===========
 

@@ -262,3 +262,33 @@ runs compare their main figures with it.
      - 0
      - 70,485 cells, 54.0% used; 91.22 / 79.52 mW
      - ``009-functional-eco.rst``
+   * - release 1.5, new layout with the falling-edge start request
+     - ``ca0fa4b`` (layout inputs as at ``4dd9131``)
+     - GDS, with the flow's own checks
+     - +28.6
+     - 0
+     - +16.0
+     - 315 edges over the adjusted capacity, none over the tracks
+     - 0
+     - 72,114 cells, 648 spares, 54.3% used
+     - ``010-tap-update.rst``
+   * - release 1.5, both grades, recorded
+     - ``4dd9131``
+     - whole sign-off runs at 1.15 GHz and 1.0 GHz: 27 checks passed, 4 in ERROR on the audit's time-out
+     - +32.9 (+119.7 at 1.0 GHz)
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 72,114 cells, 54.3% used; 90.33 / 78.75 mW
+     - ``010-tap-update.rst``
+   * - release 1.5, the audit's four checks with ``patience = 2``
+     - ``07af6ab``
+     - ``signoff run --only clocks,sdc,constrained,exceptions`` at both grades
+     - 
+     - 
+     - 
+     - 
+     - 
+     - started, not finished when work stopped
+     - ``010-tap-update.rst``
