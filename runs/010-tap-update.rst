@@ -155,7 +155,9 @@ a failed sign-off, the steps after it ran by hand, target by target as the recip
 ``patience = 2`` in both configurations (``07af6ab``) doubles every time-out, and the four
 checks were started alone at both grades (``signoff run --only clocks,sdc,constrained,exceptions
 -j 8``, each in its own folder). Their timing sessions took 17 minutes, and the audits then ran
-three modes at a time from 13:40, so they had not finished when work stopped at about 15:00.
+three modes at a time. The functional, shift and capture audits of both grades were still writing
+their tables after 69 minutes, past the old time-out and inside the doubled one, when work
+stopped, and the BIST audits had not begun.
 
 No whole run with ``patience = 2`` has been made, so 1.5 is not signed off, and the item stays in
 ``signoff/pending``.
