@@ -450,22 +450,34 @@ def compare(liberty_path, report_path, corner, sdc, period):
 
 
 def run_session(options, corner, grade, report):
+    """Two sessions: the slews that the SDC's driving cells give the inputs, then the paths with each
+    input driven by a ramp of its slew (scripts/port_timing.tcl says why)."""
     here = os.path.dirname(os.path.abspath(__file__))
     sdc = os.path.join(options.constraints, GRADES[grade][0])
-    environment = dict(os.environ, RESULTS_DIR=os.path.abspath(options.results), PORT_CORNER=corner,
-                       PORT_SDC=os.path.abspath(sdc), PORT_REPORT=os.path.abspath(report))
-    log_path = os.path.join(options.work, f"port_timing_{corner}_{grade}.log")
-    print(f"liberty_vs_signoff: timing session at {CORNERS[corner]} with {GRADES[grade][0]}, log in {log_path}",
-          flush=True)
-    with open(log_path, "w") as log:
-        try:
-            result = subprocess.run(["openroad", "-threads", "4", "-no_splash", "-exit",
-                                     os.path.join(here, "port_timing.tcl")],
-                                    env=environment, stdout=log, stderr=subprocess.STDOUT, timeout=SESSION_SECONDS)
-        except subprocess.TimeoutExpired:
-            raise Failure(f"the timing session timed out after {SESSION_SECONDS} s, log in {log_path}")
-    if result.returncode != 0:
-        raise Failure(f"the timing session failed (exit {result.returncode}), log in {log_path}")
+    slews = os.path.join(options.work, f"port_slews_{corner}_{grade}.txt")
+    for name in (slews, report):
+        if os.path.exists(name):
+            os.remove(name)
+    for phase in ("slews", "paths"):
+        environment = dict(os.environ, RESULTS_DIR=os.path.abspath(options.results), PORT_CORNER=corner,
+                           PORT_SDC=os.path.abspath(sdc), PORT_PHASE=phase, PORT_SLEWS=os.path.abspath(slews),
+                           PORT_REPORT=os.path.abspath(report))
+        log_path = os.path.join(options.work, f"port_{phase}_{corner}_{grade}.log")
+        print(f"liberty_vs_signoff: timing session ({phase}) at {CORNERS[corner]} with {GRADES[grade][0]}, "
+              f"log in {log_path}", flush=True)
+        with open(log_path, "w") as log:
+            try:
+                result = subprocess.run(["openroad", "-threads", "4", "-no_splash", "-exit",
+                                         os.path.join(here, "port_timing.tcl")],
+                                        env=environment, stdout=log, stderr=subprocess.STDOUT,
+                                        timeout=SESSION_SECONDS)
+            except subprocess.TimeoutExpired:
+                raise Failure(f"the timing session ({phase}) timed out after {SESSION_SECONDS} s, log in {log_path}")
+        if result.returncode != 0:
+            raise Failure(f"the timing session ({phase}) failed (exit {result.returncode}), log in {log_path}")
+        written = slews if phase == "slews" else report
+        if not os.path.isfile(written):
+            raise Failure(f"the timing session ({phase}) wrote no {written}, log in {log_path}")
 
 
 def compact(ports):

@@ -1,9 +1,22 @@
 # Worst paths through every port of the routed kvc_slice at one corner, for scripts/liberty_vs_signoff.py
 
-foreach name {RESULTS_DIR PORT_CORNER PORT_SDC PORT_REPORT} {
+# PORT_PHASE "slews" writes the slew that the SDC's driving cell gives each input to PORT_SLEWS.
+# PORT_PHASE "paths" reads the SDC with its driving cells set aside, drives each input with a ramp
+# of that slew, and writes the worst paths to PORT_REPORT. A Liberty view states every arc from the
+# transition at its pin, so it can carry a ramp there and no more: a driving cell's drive into the
+# routed net from the port to the first buffer cannot be carried. On the 1.5 layout that drive took
+# a path from clk 3 to 4 ps less time past the port than a ramp of the same slew did at SS.
+foreach name {RESULTS_DIR PORT_CORNER PORT_SDC PORT_PHASE PORT_SLEWS} {
     if {![info exists ::env($name)]} {
         error "port_timing: $name is not set"
     }
+}
+set phase $::env(PORT_PHASE)
+if {$phase ni {slews paths}} {
+    error "port_timing: PORT_PHASE is $phase, not slews or paths"
+}
+if {$phase eq "paths" && ![info exists ::env(PORT_REPORT)]} {
+    error "port_timing: PORT_REPORT is not set"
 }
 set results $::env(RESULTS_DIR)
 set tag [dict get {slow SS typical TT fast FF} $::env(PORT_CORNER)]
@@ -39,8 +52,57 @@ read_spef $results/6_final.spef
 # that the port budgets count from the extracted tree. The driving cell comes from this corner's
 # library, since no other is loaded.
 set ::clock_tree_built 1
+set slew_keys {rise max rise_max fall max fall_max rise min rise_min fall min fall_min}
+if {$phase eq "slews"} {
+    read_sdc $::env(PORT_SDC)
+    set_propagated_clock [all_clocks]
+    set channel [open $::env(PORT_SLEWS).part w]
+    set count 0
+    foreach object [all_inputs] {
+        set values [lmap {edge side key} $slew_keys {get_property $object slew_${side}_$edge}]
+        foreach value $values {
+            if {![string is double -strict $value] || $value <= 0} {
+                error "port_timing: input [get_full_name $object] has slew '$value'"
+            }
+        }
+        puts $channel "slew [get_full_name $object] $values"
+        incr count
+    }
+    close $channel
+    file rename -force $::env(PORT_SLEWS).part $::env(PORT_SLEWS)
+    puts "port_timing: slews of $count inputs in $::env(PORT_SLEWS)"
+    exit
+}
+rename set_driving_cell port_timing_set_driving_cell
+set ::driving_cells 0
+proc set_driving_cell {args} {
+    incr ::driving_cells
+}
 read_sdc $::env(PORT_SDC)
+rename set_driving_cell {}
+rename port_timing_set_driving_cell set_driving_cell
+if {$::driving_cells == 0} {
+    error "port_timing: $::env(PORT_SDC) sets no driving cell, so the slews of PORT_SLEWS have no source"
+}
 set_propagated_clock [all_clocks]
+set channel [open $::env(PORT_SLEWS)]
+set slews [dict create]
+foreach line [split [string trim [read $channel]] \n] {
+    if {[llength $line] != 6 || [lindex $line 0] ne "slew"} {
+        error "port_timing: cannot read '$line' in $::env(PORT_SLEWS)"
+    }
+    dict set slews [lindex $line 1] [lrange $line 2 end]
+}
+close $channel
+foreach object [all_inputs] {
+    set port [get_full_name $object]
+    if {![dict exists $slews $port]} {
+        error "port_timing: no slew of input $port in $::env(PORT_SLEWS)"
+    }
+    foreach {edge side key} $slew_keys value [dict get $slews $port] {
+        set_input_transition -$edge -$side $value $object
+    }
+}
 
 # Every port, then one report per port and transition at the port. The clocks' lack of a common
 # period is warned of on every crossing path, which the report has no room for.
