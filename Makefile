@@ -343,8 +343,8 @@ project-checks: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_CHAINS)
 	    if [ $$status -ne 0 ]; then echo "project checks: FAIL"; exit 1; fi; echo "project checks: PASS"
 
 # The Liberty views against timing sessions of the routed netlist, on every port at SS, TT and FF
-# and at both grades' periods (scripts/liberty_vs_signoff.py, about an hour). liberty-check-fault
-# shows it refusing the nominal views of release 1.3 (tests/cases/liberty_nominal).
+# and at both grades' periods (scripts/liberty_vs_signoff.py, two sessions of each, 1 to 2 hours).
+# liberty-check-fault shows it refusing the nominal views of release 1.3 (tests/cases/liberty_nominal).
 LIBERTY_CHECK_DIR ?= $(BUILD)/liberty-check
 LIBERTY_RESULTS ?= $(PNR_RESULTS)
 LIBERTY_CASE := tests/cases/liberty_nominal

@@ -192,23 +192,26 @@ Comparison with sign-off timing
 
 We check the views against static timing of the routed netlist itself. The sign-off run keeps
 only each endpoint's slack and its worst paths, so ``scripts/liberty_vs_signoff.py`` runs timing
-sessions of its own in OpenROAD (``scripts/port_timing.tcl``), one for each corner and grade, each
-with only its corner's libraries loaded. A session reads ``6_final.v``, ``6_final.spef`` and the
-grade's functional constraints (``constraints/func.sdc`` at 1000 ps, ``constraints/func_1150.sdc``
-at 869 ps) as the flow reads them once the tree is built, with the sign-off conditions: a BUFx4 of
-the corner's library driving each input, 10 fF on each output, the on-chip derates and propagated
-clocks. It reports the worst maximum and minimum paths through every port, for a rising and a
-falling transition at the port.
+sessions of its own in OpenROAD (``scripts/port_timing.tcl``), two for each corner and grade, each
+with only its corner's libraries loaded. Both read ``6_final.v``, ``6_final.spef`` and the grade's
+functional constraints (``constraints/func.sdc`` at 1000 ps, ``constraints/func_1150.sdc`` at
+869 ps) as the flow reads them once the tree is built, with the sign-off conditions: 10 fF on
+each output, the on-chip derates and propagated clocks. The first session applies the
+constraints' driving cell (a BUFx4 of the corner's library on each input) and writes the slew it
+gives each input, rising and falling, early and late. The second reads the constraints with the
+driving cells set aside and drives each input with a ramp of those slews, the one input that a
+Liberty arc can carry (see below). It reports the worst maximum and minimum paths through every
+port, for a rising and a falling transition at the port.
 
 The script turns each path into the figure that the Liberty states, measured from the clock pin:
 setup and hold at the port (without clock uncertainty and reconvergence credit), or clock to
 output. It reads the view's tables as the chip's timer does, at the path's clock and data slews,
 with the port's load plus the view pin's own capacitance on an output, and with the later of the
-two clock-to-output arcs for max and the earlier for min. Each session gives 10,364 figures. The
-script fails with ``FAIL`` and exit code 1 when any figure differs by more than 3 ps, and also on
-a missing file, a report line that it cannot read, a port that one side times and the other does
-not, and a session that fails or runs for more than an hour. ``tests/cases/liberty_nominal`` is
-a case that must fail.
+two clock-to-output arcs for max and the earlier for min. Each corner and grade gives 10,364
+figures. The script fails with ``FAIL`` and exit code 1 when any figure differs by more than 3 ps,
+and also on a missing file, a report line that it cannot read, a port that one side times and the
+other does not, an input without a slew, and a session that fails or runs for more than an hour.
+``tests/cases/liberty_nominal`` is a case that must fail.
 
 Some ports are not compared:
 
@@ -229,16 +232,17 @@ The views give the last group a plain setup arc to the first register. These inp
 asynchronous or held still, so the chip keeps its own bound on them rather than timing them by
 these arcs.
 
-The figures below come from the release 1.3 layout as the flow rebuilt it
-(``build/pnr/results``), with its views written again by the current flow, because the 1.4 layout
-is not ready yet. Each row gives the figure of its group that differs most. At every corner both
-grades gave the same figure, since the arcs do not depend on the period. The table is rewritten
-with::
+The figures below come from the 1.5 layout (``build/pnr/results``) and its views, in a run of
+the script at ``2871b11`` beside the sign-off runs, one corner a run, whose reports were then read
+together with ``--reuse`` to write the table. Each row gives the figure of its group that differs
+most. At every corner both grades gave the same figure, since the arcs do not depend on the
+period. The table is rewritten with::
 
     python3 scripts/liberty_vs_signoff.py --results build/pnr/results --work build/liberty-check \
         --rst build/liberty-check/table.rst
 
-The six sessions take about an hour on four threads.
+The twelve sessions took about half an hour for each corner and grade on four threads beside
+the sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -251,105 +255,141 @@ The six sessions take about an hour on four threads.
      - difference (ps)
    * - write port (1036)
      - SS, 869 and 1000 ps
-     - ``wr_ready`` clock to output, max, rise
-     - 638.0
-     - 635.6
-     - -2.5
+     - ``wr_ready`` clock to output, min, fall
+     - 528.5
+     - 529.1
+     - +0.6
    * - read port (1037)
      - SS, 869 and 1000 ps
-     - ``rd_req_ready`` clock to output, max, fall
-     - 590.5
-     - 587.9
-     - -2.7
+     - ``rd_data[625]`` clock to output, min, rise
+     - 585.7
+     - 586.6
+     - +1.0
    * - pass-through in (257)
      - SS, 869 and 1000 ps
-     - ``pt_in_data[190]`` hold, fall
-     - 199.7
-     - 198.0
-     - -1.7
+     - ``pt_in_data[24]`` setup, rise
+     - -92.9
+     - -93.2
+     - -0.3
    * - pass-through out (257)
      - SS, 869 and 1000 ps
-     - ``pt_out_data[214]`` clock to output, max, fall
-     - 593.7
-     - 591.0
-     - -2.7
+     - ``pt_out_data[236]`` clock to output, min, fall
+     - 551.7
+     - 552.5
+     - +0.8
    * - TAP (4)
      - SS, 869 and 1000 ps
-     - ``tdo_en`` clock to output, max (falling edge), fall
-     - 247.8
-     - 246.9
-     - -1.0
+     - ``tms`` setup, rise
+     - 214.9
+     - 215.2
+     - +0.3
    * - write port (1036)
      - TT, 869 and 1000 ps
      - ``wr_ready`` clock to output, max, fall
-     - 446.1
-     - 443.7
-     - -2.4
+     - 439.6
+     - 439.0
+     - -0.5
    * - read port (1037)
      - TT, 869 and 1000 ps
-     - ``rd_data[702]`` clock to output, max, fall
-     - 464.7
-     - 462.3
-     - -2.4
-   * - pass-through in (257)
-     - TT, 869 and 1000 ps
-     - ``pt_in_data[149]`` hold, rise
-     - 171.5
-     - 169.7
-     - -1.8
-   * - pass-through out (257)
-     - TT, 869 and 1000 ps
-     - ``pt_out_data[102]`` clock to output, max, rise
-     - 426.5
-     - 424.0
-     - -2.5
-   * - TAP (4)
-     - TT, 869 and 1000 ps
-     - ``tdi`` setup, rise
-     - 59.9
-     - 61.1
-     - +1.2
-   * - write port (1036)
-     - FF, 869 and 1000 ps
-     - ``wr_ready`` clock to output, max, fall
-     - 348.7
-     - 346.4
-     - -2.3
-   * - read port (1037)
-     - FF, 869 and 1000 ps
      - ``rd_data[706]`` clock to output, max, fall
-     - 336.4
-     - 334.0
-     - -2.4
+     - 453.5
+     - 453.0
+     - -0.5
+   * - pass-through in (257)
+     - TT, 869 and 1000 ps
+     - ``pt_in_data[245]`` setup, rise
+     - -116.4
+     - -116.3
+     - +0.1
+   * - pass-through out (257)
+     - TT, 869 and 1000 ps
+     - ``pt_out_data[255]`` clock to output, max, rise
+     - 422.5
+     - 421.7
+     - -0.7
+   * - TAP (4)
+     - TT, 869 and 1000 ps
+     - ``tms`` setup, rise
+     - 133.9
+     - 134.8
+     - +0.9
+   * - write port (1036)
+     - FF, 869 and 1000 ps
+     - ``wr_ready`` clock to output, min, rise
+     - 300.2
+     - 300.6
+     - +0.3
+   * - read port (1037)
+     - FF, 869 and 1000 ps
+     - ``rd_data[228]`` clock to output, min, rise
+     - 307.1
+     - 307.7
+     - +0.6
    * - pass-through in (257)
      - FF, 869 and 1000 ps
-     - ``pt_in_data[1]`` hold, rise
-     - 145.4
-     - 143.6
-     - -1.8
+     - ``pt_in_data[172]`` hold, rise
+     - 165.3
+     - 165.2
+     - -0.1
    * - pass-through out (257)
      - FF, 869 and 1000 ps
-     - ``pt_out_data[27]`` clock to output, max, fall
-     - 309.0
-     - 306.5
-     - -2.4
+     - ``pt_out_data[44]`` clock to output, min, fall
+     - 274.8
+     - 275.2
+     - +0.5
    * - TAP (4)
      - FF, 869 and 1000 ps
-     - ``tdo`` clock to output, max (falling edge), fall
-     - 127.4
-     - 126.5
-     - -1.0
+     - ``tdi`` setup, fall
+     - 23.6
+     - 23.9
+     - +0.3
 
-Every figure agrees within 2.7 ps on that layout. On the 1.5 layout the check fails at SS:
-3,866 of the 10,364 figures of each period differ by more than 3 ps, worst -4.2 ps on ``rd_data``
-clock to output, with the Liberty later than the session, so chip timing from the views is
-pessimistic there by up to 4.2 ps. The cause is not found yet. On 1.3, each kind of figure leans
-one way at every corner: setup by
-+1.2 ps on average, hold by -1.7 ps and clock to output by -1.0 to -2.4 ps, as if the views' timer
-placed the clock 1 to 2 ps later behind the clock port than the session does. That and reading
-the tables linearly between their index points make up what is left. The negative setup and large
-hold on the core inputs are expected, because an input reaches its register through a few gates
-while the clock takes about 390 ps to reach the registers at SS.
+All 62,184 figures agree within 1.0 ps. What is left comes from reading the tables linearly
+between their index points. The negative setup and large hold on the core inputs are expected,
+because an input reaches its register through a few gates while the clock takes about 390 ps to
+reach the registers at SS.
+
+Driving the clock pin
+~~~~~~~~~~~~~~~~~~~~~
+
+A view's arcs start at a ramp on its pin. A chip that drives ``clk`` through a cell times that
+cell into the view pin's capacitance (7.49 fF on ``clk`` at SS), and then reads the arcs at the
+slew it finds. Inside the block that capacitance is a routed net from the pin to the root buffer
+of the tree, which loads a driver through its resistance. On the 1.5 layout at SS, a BUFx4
+driving that net passed the edge on to the root buffer's output 30.1 ps after the pin, against
+33.3 ps behind a ramp of the same slew (38.45 ps) at the pin.
+
+The check's sessions before ``2871b11`` drove every input with the BUFx4 itself. Compared with
+those, the views place the slice's clock 1 to 4 ps later than flat timing of the block behind that
+driver (the figure is the session's minus the view's, at SS and at TT, at both periods):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS (ps)
+     - TT (ps)
+     - what the chip reads from the views
+   * - clock to output, max
+     - -4.2 to -1.2
+     - -4.0 to -1.1
+     - later: its setup from the slice's outputs is pessimistic
+   * - clock to output, min
+     - -2.6 to -0.4
+     - -2.6 to -0.7
+     - later: its hold from the slice's outputs is optimistic by up to 2.6 ps
+   * - hold at an input
+     - -3.3 to -0.8
+     - -3.3 to -0.8
+     - larger: its hold into the slice's inputs is pessimistic
+   * - setup at an input
+     - +0.7 to +2.6
+     - +0.4 to +2.6
+     - smaller: its setup into the slice's inputs is optimistic by up to 2.6 ps
+
+A chip that times the slice from these views behind a driver like the BUFx4 therefore keeps
+3 ps of margin on hold from the slice's outputs and on setup into its inputs, or times the
+slice flat. The FF corner was not compared behind the driver.
 
 Clocks, resets and modes
 ========================
