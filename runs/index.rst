@@ -290,5 +290,25 @@ runs compare their main figures with it.
      - 
      - 
      - 
-     - started, not finished when work stopped
+     - started, not finished when work stopped (superseded by the whole runs at ``a0767ad``)
      - ``010-tap-update.rst``
+   * - release 1.5, the Liberty check with ramps at the inputs
+     - ``2871b11``
+     - ``scripts/liberty_vs_signoff.py`` on the 1.5 layout and views, SS, TT and FF at both periods
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 62,184 figures within 1.0 ps
+     - ``011-whole-signoff.rst``
+   * - release 1.5, both grades, recorded, ``patience = 2``
+     - ``a0767ad``
+     - whole sign-off runs at 1.15 GHz and 1.0 GHz: SIGNOFF PASS, 31 checks each
+     - +32.9 (+119.7 at 1.0 GHz)
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 72,114 cells, 54.3% used; 90.33 / 78.75 mW
+     - ``011-whole-signoff.rst``

@@ -83,11 +83,15 @@ kvc_slice-1.5,bench_write_vectors_per_kcycle,250
 kvc_slice-1.5,cell_area_um2,11432
 kvc_slice-1.5,core_area_um2,36187.4
 kvc_slice-1.5,die_area_um2,37895.3
+kvc_slice-1.5,excepted_endpoints,488
+kvc_slice-1.5,exceptions,21
 kvc_slice-1.5,hold_slack_ns,0.014149
+kvc_slice-1.5,max_delays_ns,1
 kvc_slice-1.5,period_ns,1
 kvc_slice-1.5,power_mw,78.7458
 kvc_slice-1.5,setup_slack_ns,0.119705
 kvc_slice-1.5,synth_cells,50644
+kvc_slice-1.5,timed_endpoints,141910
 kvc_slice-1.5,wire_length_um,767776
 kvc_slice-eco,bench_bist_cycles,11271
 kvc_slice-eco,bench_passthrough_cycles,2
@@ -155,9 +159,13 @@ kvc_slice_1150-1.5,bench_write_vectors_per_kcycle,250
 kvc_slice_1150-1.5,cell_area_um2,11432
 kvc_slice_1150-1.5,core_area_um2,36187.4
 kvc_slice_1150-1.5,die_area_um2,37895.3
+kvc_slice_1150-1.5,excepted_endpoints,488
+kvc_slice_1150-1.5,exceptions,21
 kvc_slice_1150-1.5,hold_slack_ns,0.014149
+kvc_slice_1150-1.5,max_delays_ns,0.869
 kvc_slice_1150-1.5,period_ns,0.869
 kvc_slice_1150-1.5,power_mw,90.3333
 kvc_slice_1150-1.5,setup_slack_ns,0.032873
 kvc_slice_1150-1.5,synth_cells,50644
+kvc_slice_1150-1.5,timed_endpoints,141910
 kvc_slice_1150-1.5,wire_length_um,767776

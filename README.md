@@ -16,18 +16,19 @@ spare cells and its derated Liberty views, and its hand-off set carries each mod
 grades, 1.15 GHz (869 ps) and 1.0 GHz. `make signoff` builds the layout, rebuilds 1.3 from its
 release commit for the `[frozen]` tables, and runs `signoff/kvc_slice_1150.toml` and
 `signoff/kvc_slice.toml` side by side beside the project's own checks
-(`doc/plan.rst`, release 1.5; `doc/release.rst`; `runs/010-tap-update.rst`).
+(`doc/plan.rst`, release 1.5; `doc/release.rst`; `runs/010-tap-update.rst`,
+`runs/011-whole-signoff.rst`).
 
-**1.5 is not signed off.** Its recorded runs at `4dd9131` passed 27 checks at each grade and ended
-in ERROR on `clocks`, `sdc`, `constrained` and `exceptions`, whose constraint audit of the
-functional mode ran past the sign-off's 60-minute time-out. With `patience = 2` in the
-configurations (`07af6ab`) those four checks were started alone (`signoff run --only`), and that
-run had not finished when work stopped. No whole run with it has been made. The figures below
-come from the recorded runs at `4dd9131`, unless the last column names another run.
+**1.5 is signed off at both grades.** The recorded whole runs of both configurations
+(`signoff run --record`, started at `a0767ad`, whose sign-off inputs later commits leave
+unchanged) gave SIGNOFF PASS, 31 checks each, with `patience = 2`, under which the constraint
+audit of each mode ran for 77 to 117 minutes of the 120 it allows. The project's checks, the
+Liberty check and the hand-off set passed beside them. The release run from a fresh clone has
+not been made. The figures below come from those runs unless the last column names another.
 
 | release | commit | how to build it |
 |---|---|---|
-| 1.5 | this checkout (recorded at `4dd9131`) | `make signoff` |
+| 1.5 | this checkout (recorded at `a0767ad`) | `make signoff` |
 | 1.4 | `721d2b7` (recorded at `4f51c0e`) | `git worktree add ../kvc-1.4 721d2b7`, then `make signoff` in it; the 1.4 ECO's scripts and patches (`eco/`, `flow/eco_function.tcl`, `flow/eco_patch.py`, `scripts/eco_sources.py`, `scripts/eco_paths.tcl`, `tools/eco.mk`) stay in this tree outside the build and run there |
 | 1.3 | `a80dd01` (recorded at `1e3e02b`) | `make release-1.3` for its layout, or `git worktree add ../kvc-1.3 a80dd01`, then `make signoff` in it |
 | 1.2 | `47d4e9a` | `git worktree add ../kvc-1.2 47d4e9a`, then `make signoff` in it |
@@ -48,19 +49,19 @@ the west edge and leaves at the east edge. The routed picture is `runs/layout_ro
 ## Targets and results
 
 Every figure below comes from the recorded sign-off runs of release 1.5 (`signoff run --record` of
-both configurations at commit `4dd9131`), one for each grade, unless the last column says
+both configurations at commit `a0767ad`), one for each grade, unless the last column says
 otherwise, with 1.4's figure (its record runs at `4f51c0e`) in brackets where it differs. The runs'
 figures are in `runs/signoff.csv` under `kvc_slice-1.5` and `kvc_slice_1150-1.5`, and excerpts of
-their reports are in `runs/010-tap-update.rst`.
+their reports are in `runs/011-whole-signoff.rst`.
 
 | target | 1.15 GHz grade | measured at 1.15 GHz | 1.0 GHz grade | measured at 1.0 GHz | from |
 |---|---|---|---|---|---|
 | clock | 869 ps at SS 0.63 V 100 C, hold at FF, OCV 5%, uncertainty 30/8 ps; setup at least 10 ps, hold at least 5 ps | setup +32.9 ps at SS (+29.1), hold +14.1 ps at FF (+12.3), in all four modes | 1.0 ns, the same conditions; setup at least 20 ps, hold at least 5 ps | setup +119.7 ps (+102.1), hold +14.1 ps | sign-off `slack`, `goals` |
-| ports | write 348 ps, read 392 ps, bus 435 ps outside the block; TAP 10 ns | met | write 400 ps, read 450 ps, bus 500 ps; TAP 10 ns | met | sign-off `slack` (`sdc` ended in ERROR on the time-out) |
+| ports | write 348 ps, read 392 ps, bus 435 ps outside the block; TAP 10 ns | met | write 400 ps, read 450 ps, bus 500 ps; TAP 10 ns | met | sign-off `slack`, `sdc` |
 | power | at most 92.0 mW on the workload at TT | 90.33 mW (91.22), 56.45 mW of it in the SRAMs (an estimate) | at most 80.0 mW | 78.75 mW (79.52), 49.29 mW in the SRAMs | sign-off `power`, `goals` |
 | leakage | | the same layout | at most 1.606 mW at TT; at most 1.966 mW at SS | 1.479 mW at TT (1.474), 1.911 mW at SS (1.883) | sign-off `goals`; `make leakage-ss` |
 | drop-in for 1.4 | same ports, pins, pin order and outline as the 1.3 and 1.4 layouts | no change; placement, clock tree and chain order are new | the same | the same | sign-off `frozen` against the rebuilt 1.3 layout |
-| clock tree | clock-pin slew at most 60 ps at TT; port registers within 5% of the period of the mean arrival (43.5 ps) | not judged: `clocks` ended in ERROR on the time-out; the finish stage read clock-pin slew at most 53.2 ps at SS and the clk port registers -20.8 to +16.1 ps from the mean at SS | the same, with 50 ps | the same layout | sign-off `clocks` (ERROR); the flow's finish stage |
+| clock tree | clock-pin slew at most 60 ps at TT; port registers within 5% of the period of the mean arrival (43.5 ps) | slew at most 35.0 ps at TT; port registers at most 21.6 ps from the mean at SS, 23.7 at TT, 26.1 at FF | the same, with 50 ps | the same layout | sign-off `clocks` |
 | IR drop | 2.4% at the workload's power | 1.41% worst rail (1.50%) | 2.4% | 1.23% worst rail (1.31%) | sign-off `ir` (SRAM power from the specification's figures, an estimate) |
 | size | about 50,000 cells, 11 macros | the same layout | | 50,644 cells at synthesis; 72,114 placed with scan, tree, hold cells, spares, taps and fill (70,485) | sign-off `size`, `placement` |
 | outline | die at most 37,900 um2; utilization at most 55% of the fixed core | the same layout | | 37,895 um2 (244.94 x 154.71 um), 54.3% (54.0%), core 240.62 x 150.39 um | sign-off `goals` |
@@ -70,7 +71,7 @@ their reports are in `runs/010-tap-update.rst`.
 | scan | 16 chains, longest at most 2% over the shortest | the same layout | | 16 chains of 1,047 or 1,048 cells (0.10%), 66 lockups | `scripts/check_chains.py`, `scripts/chain_description.py` |
 | spare cells | every point of the standard-cell area within 30 um of a group | the same layout | | 54 groups, worst reach 27.54 um (27.89) | `scripts/check_spares.py` |
 | Vt mix | SLVT on at most 25% of cells | the same layout | | 3,297 (4.6%) (4.1%) | `scripts/vt_mix.tcl` on the final DEF |
-| Liberty views | every port within 3 ps of a timing session of the netlist, at SS, TT and FF, at both periods | missed at SS: 3,866 of 10,364 figures over 3 ps at each period, worst -4.2 ps (`rd_data[739]` clock to output, max, the Liberty later); TT and FF had not finished (1.4: 62,184 within 3 ps, worst -2.7) | the same | the same | `make liberty-check` |
+| Liberty views | every port within 3 ps of a timing session of the netlist, at SS, TT and FF, at both periods, each input driven by a ramp of its driving cell's slew | 62,184 figures within 1.0 ps, worst +1.0 ps (`rd_data[625]` clock to output, min, at SS), run at `2871b11` | the same | the same | `make liberty-check` |
 | hand-off SDC | each mode's constraints at each grade, each reference register clocked in its mode | 4 files at 869 ps | | 4 files at 1000 ps | `make handoff-sdc`, `scripts/handoff_views.py` |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.85% lines, 99.7% branches; 29 of 30, 19 of 20 | the same | the same | sign-off `coverage`, `mutants` |
 | layout | DRC, LVS, equivalence | the same | the same | 0 DRC markers in the drawn windows; LVS clean; final netlist equal to the RTL | sign-off `drc`, `lvs`, `equiv` |
@@ -78,7 +79,7 @@ their reports are in `runs/010-tap-update.rst`.
 ## Exit criteria
 
 Each exit criterion was judged on the final netlist and layout of the 1.5 record runs (commit
-`4dd9131`), at both grades.
+`a0767ad`), at both grades.
 
 | criterion | run | figure |
 |---|---|---|
@@ -92,7 +93,7 @@ Each exit criterion was judged on the final netlist and layout of the 1.5 record
 | Vt mix | `scripts/vt_mix.tcl` in `make project-checks` | 3,297 (4.6%) SLVT |
 | IR drop | sign-off `ir` | 1.41% worst rail at 1.15 GHz, 1.23% worst rail at 1.0 GHz |
 | power and leakage | sign-off `power` and `goals`, `make leakage-ss` | 90.33 mW at 1.15 GHz, 78.75 mW at 1.0 GHz; 1.479 mW at TT, 1.911 mW at SS |
-| hand-off views | `make handoff-set` after the record runs, `build/handoff/views.txt` | 18 views, each with its SHA-256; both grades' reports (FAIL, on the audit's time-out) read this set's DEF and GDS |
+| hand-off views | `make handoff-set` after the record runs, `build/handoff/views.txt` | 18 views, each with its SHA-256; both grades' reports (PASS) read this set's DEF and GDS |
 
 ## Status
 
@@ -106,12 +107,15 @@ Closed:
 - the specification's reset rules for dropped vectors and responses, and the rules of the
   capture delay, what BIST keeps, the pass-through data, the readies, the idle judgment of a
   start and bit 15 of a configuration packet (`doc/interface.rst`, `doc/test.rst`)
-- the recorded runs of 1.5 at `4dd9131`: 27 checks passed at each grade, faults 9 of 9, goals
-  all met; the project's checks (`make project-checks`) passed beside them, and after them the
-  leakage check at SS, the planted faults of the project's checks, shift power and the hand-off
-  set, while the Liberty check failed (below; `runs/010-tap-update.rst`)
-- CI (`make ci`, 14 steps) passed in a clean clone at `db2e359` (38 min), as it did at `4dd9131`
-  (33 min); the commits after `db2e359` change only documents
+- the recorded whole runs of 1.5 at `a0767ad`: SIGNOFF PASS at both grades, 31 checks each,
+  faults 9 of 9, goals all met; the project's checks (`make project-checks`) passed beside them,
+  and after them the leakage check at SS, the planted faults of the project's checks, shift power
+  and the hand-off set (`runs/011-whole-signoff.rst`)
+- the Liberty check (`make liberty-check`): each input is now driven by a ramp of its driving
+  cell's slew, the one drive a view can carry, and all 62,184 figures agree within 1.0 ps
+  (`2871b11`; the cause of the earlier -4.2 ps is in `runs/011-whole-signoff.rst`)
+- CI (`make ci`, 14 steps) passed in a clean clone at `9efdbea` (31 min); the commits after it
+  change only documents, `signoff/pending` and the recorded figures in `runs/signoff.csv`
 - releases 1.0 to 1.4, each signed off whole and in a release run from a fresh clone (1.4 at
   `721d2b7`)
 - specification (`doc/interface.rst`), plan (`doc/plan.rst`), review table
@@ -124,10 +128,9 @@ Closed:
 
 Open (each a row of `signoff/pending` with its figure):
 
-- 1.5 is not signed off: the whole runs' `clocks`, `sdc`, `constrained` and `exceptions` checks
-  ended in ERROR on the audit's time-out; with `patience = 2` they were started alone and had
-  not finished when work stopped, and a whole run with it is the next work, followed by a
-  release run from a fresh clone
+- the release run of 1.5 from a fresh clone has not been made; the constraint audits of func and
+  capture took 113 to 117 of their 120 minutes with both grades side by side, so that run should
+  give the grades their turns or more patience
 - mutants 13 and 94 of the sign-off's draw survive; they change only what the interface leaves
   free, as `doc/test.rst` explains
 - `scan_en` reaches the macro enable gates untimed, since case analysis holds it in every mode,
@@ -137,12 +140,14 @@ Open (each a row of `signoff/pending` with its figure):
   Liberty charges every clock edge alike whether or not the macro is enabled
 - the SRAMs have only typical timing and power views and no layout in the kit, so their paths,
   power and drop are estimates, and they stand in the GDS as empty cells of their LEF's size
-- the Liberty views miss the project's 3 ps bar on the 1.5 layout: at SS, 3,866 of the 10,364
-  figures of each period differ from the timing session by more than 3 ps, worst -4.2 ps on
-  `rd_data` clock to output (the Liberty 4.1 to 4.2 ps later), where 1.4 agreed within 2.7 ps;
-  the cause is not found, and the TT and FF sessions had not finished at this stop
 - DRC runs on windows that the sign-off command draws, so the whole die has not been shown clean
 - the three SRAM wrappers repeat their collar code, one module per macro size
+
+A limit of the views, not a row of `signoff/pending`: behind a driver on `clk` such as a BUFx4,
+the Liberty views place the slice's clock 1 to 4 ps later than flat timing of the block does,
+since a view carries only a ramp at its pin; a chip that times the slice from them keeps 3 ps of
+margin on hold from its outputs and setup into its inputs (`doc/integration.rst`, driving the
+clock pin).
 
 Weaknesses of the bench and the flow, listed in `runs/010-tap-update.rst`: the bench allows a
 core reset to drop a vector from further back than the specification does, it would take a start
