@@ -217,4 +217,18 @@ The shift power lines are 1.5's and 1.3's. ``views.txt`` names both grades' verd
 that both runs read this set's DEF and GDS. Once both runs had ended, ``make signoff`` made the
 leakage check and its fault again and then began the Liberty check in ``build/liberty-check``
 while the hand-made ``make liberty-check`` was still running there; it was stopped, but its
-start had already cut short the log of the hand-made run. LIBERTY_MAKE_RUN
+start had already overwritten the first half of the hand-made run's log. The hand-made run went
+on to its end with its own sessions, and gave the same table as the scratch run above, to the
+last digit, and then the planted fault::
+
+    liberty_vs_signoff: PASS 62184 figures within 3 ps, worst +1.0 ps (rd_data[625] clock to output, min)
+    liberty_vs_signoff: FAIL 12 of 24 figures differ by more than 3 ps, worst -30.1 ps (rd_data[0] clock to output, min)
+    Liberty check on the nominal views: caught
+
+Not made
+========
+
+- The release run (``SIGNOFF_FLAGS=--release`` from a fresh clone with an empty build folder) was
+  not made; it would rebuild the layout and run for about four hours. ``signoff/pending`` lists it.
+- The FF corner was not timed with the BUFx4 on the inputs, so the table of the drive's effect
+  above has SS and TT only.

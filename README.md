@@ -114,8 +114,8 @@ Closed:
 - the Liberty check (`make liberty-check`): each input is now driven by a ramp of its driving
   cell's slew, the one drive a view can carry, and all 62,184 figures agree within 1.0 ps
   (`2871b11`; the cause of the earlier -4.2 ps is in `runs/011-whole-signoff.rst`)
-- CI (`make ci`, 14 steps) passed in a clean clone at `9efdbea` (31 min); the commits after it
-  change only documents, `signoff/pending` and the recorded figures in `runs/signoff.csv`
+- CI (`make ci`, 14 steps) passed in a clean clone at `6d57850` (29 min), as at `9efdbea`
+  (31 min); the commits after `6d57850` change only documents
 - releases 1.0 to 1.4, each signed off whole and in a release run from a fresh clone (1.4 at
   `721d2b7`)
 - specification (`doc/interface.rst`), plan (`doc/plan.rst`), review table
