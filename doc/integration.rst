@@ -234,7 +234,8 @@ these arcs.
 
 The figures below come from the 1.5 layout (``build/pnr/results``) and its views, in a run of
 the script at ``2871b11`` beside the sign-off runs, one corner a run, whose reports were then read
-together with ``--reuse`` to write the table. Each row gives the figure of its group that differs
+together with ``--reuse`` to write the table. ``make liberty-check`` with the same scripts then
+gave the same table to the last digit (``runs/011-whole-signoff.rst``). Each row gives the figure of its group that differs
 most. At every corner both grades gave the same figure, since the arcs do not depend on the
 period. The table is rewritten with::
 
